@@ -277,7 +277,9 @@ The buffers of a queue are used in ring order, and those of a block in address
 order. Every accepted packet needs two known buffers, its own and the next one,
 since the next buffer's address goes into its link header. Once a block's last
 buffer is the next one, the block after it in the ring must already be posted
-for the packet after that to be accepted.
+for the packet after that to be accepted. A post counts for every packet whose
+first beat is accepted 16 or more cycles after the post doorbell; a packet
+that arrives sooner may or may not see the new block.
 
 Receive packets
 ^^^^^^^^^^^^^^^
@@ -355,8 +357,8 @@ With an idle write lane and no other packet ahead, ``wr_valid`` with the first
 data request rises at most 7 cycles after the packet's first beat is accepted,
 whether or not its queue holds an allocation engine. A packet of n data beats
 takes n + 1 write-lane cycles. Each packet on a queue that holds no engine uses
-four cycles of the allocator's table port, so packets of four beats or more keep
-``rx`` at full rate while queues rotate.
+four cycles of the allocator's table port, so packets of three data beats or
+more (129 bytes and up) keep ``rx`` at full rate while queues rotate.
 
 Transmit operation
 ------------------
