@@ -419,8 +419,9 @@ reset                   effect
                         so the neighbors reset with the block. Register accesses
                         during the reset complete at once: a read returns 0, and a
                         write is dropped with PORT_STATUS bit 0.
-``cfg_rst_n``           only the register port resets. An access in progress is lost
-                        and gets no acknowledge. Traffic is not affected.
+``cfg_rst_n``           only the register port resets. An access in progress gets no
+                        acknowledge. A write already passed to ``host_clk`` may
+                        still take effect. Traffic is not affected.
 ``clk_rst_n``           the ``host_clk`` domain enters reset first, then ``host_clk``
                         stops after a full phase. After release it restarts on the
                         clock that ``rate_sel`` selects, and the host domain leaves
@@ -428,7 +429,8 @@ reset                   effect
 ======================  =============================================================
 
 Each reset is synchronized into its domain, so it takes effect two to three
-cycles after the pin changes, at a clock edge. The first cycle after a reset
+cycles after the pin changes, at a clock edge. ``clk_rst_n`` must stay low for
+at least 30 ns, and ``host_clk`` stops about 45 ns after it falls. The first cycle after a reset
 ends behaves as any other: a beat offered then is accepted, and a register
 access started then completes normally. After a host reset the driver must
 program CONTROL and post blocks again.
