@@ -428,8 +428,9 @@ reset                   effect
                         reset a few cycles later.
 ======================  =============================================================
 
-Each reset is synchronized into its domain, so it takes effect two to three
-cycles after the pin changes, at a clock edge. ``clk_rst_n`` must stay low for
+Each reset is synchronized into its domain and acts at a clock edge. Ready and
+valid outputs fall two to three cycles after the reset pin falls, and rise
+again three to four cycles after it rises. ``clk_rst_n`` must stay low for
 at least 30 ns, and ``host_clk`` stops about 45 ns after it falls. The first cycle after a reset
 ends behaves as any other: a beat offered then is accepted, and a register
 access started then completes normally. After a host reset the driver must

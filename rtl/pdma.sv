@@ -4,7 +4,7 @@
 // and packet reads, whose completions go to the packet buffer. The top level only wires
 // the units and holds every stream handshake low while the host logic is in reset.
 module pdma #(
-  parameter int NUM_ENGINES = 16
+  parameter int NUM_ENGINES = 8
 ) (
   // clocks, resets and test
   input  logic clk_g5,

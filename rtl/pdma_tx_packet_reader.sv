@@ -1,0 +1,188 @@
+// The packet reader takes descriptors from the store word into a check stage,
+// which drops a length of 0 or over 4096 without using a sequence number, and
+// then into a plan stage that sizes the first read part. A planned descriptor
+// starts a packet when a credit and the slot of its sequence number are free and
+// the splitter is idle, and the splitter then issues the packet read in parts.
+module pdma_tx_packet_reader (
+  input  logic clk,
+  input  logic rst,
+  input  logic [2:0] max_read,
+  input  logic tx_credit,
+  input  logic word_valid,
+  input  logic [63:0] first_addr,
+  input  logic [12:0] first_length,
+  input  logic [63:0] second_addr,
+  input  logic [12:0] second_length,
+  input  logic word_single,
+  input  logic word_skip,
+  output logic word_taken,
+  output logic [5:0] check_slot,
+  input  logic check_busy,
+  output logic init_valid,
+  output logic [5:0] init_slot,
+  output logic [5:0] init_parts_minus_one,
+  output logic part_valid,
+  output logic [63:0] part_addr,
+  output logic [12:0] part_bytes,
+  output logic [63:0] part_entry,
+  input  logic part_accept,
+  output logic [7:0] credits,
+  output logic ev_bad_descriptor
+);
+
+  logic second;
+  logic [63:0] next_addr;
+  logic [12:0] next_length;
+
+  logic checked;
+  logic [63:0] checked_addr;
+  logic [12:0] checked_length;
+  logic checked_bad;
+  logic [12:0] checked_room;
+  logic [12:0] checked_reach;
+  logic [12:0] next_room;
+  logic [12:0] next_reach;
+  logic checked_free;
+  logic take;
+  logic move;
+
+  logic [12:0] plan_first_bytes;
+  logic [12:0] plan_rest_bytes;
+  logic [5:0] plan_parts_minus_one;
+
+  logic planned;
+  logic [63:0] planned_addr;
+  logic [12:0] planned_first_bytes;
+  logic [12:0] planned_rest_bytes;
+  logic [5:0] planned_parts_minus_one;
+
+  logic [7:0] seq;
+  logic [7:0] packet_seq;
+  logic credit_in;
+  logic [7:0] credits_kept;
+  logic [7:0] credits_used;
+  logic start;
+  logic [11:0] part_offset;
+
+  // check stage
+  assign next_addr = second ? second_addr : first_addr;
+  assign next_length = second ? second_length : first_length;
+  assign move = checked & ~checked_bad & ~planned;
+  assign checked_free = ~checked | checked_bad | ~planned;
+  assign take = word_valid & ~word_skip & checked_free;
+  assign word_taken = word_valid & (word_skip | (checked_free & (second | word_single)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second <= 1'b0;
+      checked <= 1'b0;
+      ev_bad_descriptor <= 1'b0;
+    end else begin
+      if (word_taken) begin
+        second <= 1'b0;
+      end else if (take) begin
+        second <= 1'b1;
+      end
+      checked <= take | (checked & ~checked_free);
+      ev_bad_descriptor <= checked & checked_bad;
+    end
+  end
+
+  pdma_tx_split_measure u_measure (
+    .addr_low(next_addr[11:0]),
+    .length(next_length),
+    .max_read(max_read),
+    .room(next_room),
+    .reach(next_reach)
+  );
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      checked_addr <= next_addr;
+      checked_length <= next_length;
+      checked_bad <= next_length == 13'd0 || next_length > 13'd4096;
+      checked_room <= next_room;
+      checked_reach <= next_reach;
+    end
+  end
+
+  // plan stage
+  pdma_tx_split_plan u_plan (
+    .room(checked_room),
+    .reach(checked_reach),
+    .length(checked_length),
+    .max_read(max_read),
+    .first_bytes(plan_first_bytes),
+    .rest_bytes(plan_rest_bytes),
+    .parts_minus_one(plan_parts_minus_one)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      planned <= 1'b0;
+    end else if (move) begin
+      planned <= 1'b1;
+    end else if (start) begin
+      planned <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      planned_addr <= checked_addr;
+      planned_first_bytes <= plan_first_bytes;
+      planned_rest_bytes <= plan_rest_bytes;
+      planned_parts_minus_one <= plan_parts_minus_one;
+    end
+  end
+
+  // packet start
+  assign credits_kept = credits + {7'd0, credit_in};
+  assign credits_used = credits - {7'd0, ~credit_in};
+  assign check_slot = seq[5:0];
+  assign start = planned & ~part_valid & credits != 8'd0 & ~check_busy;
+  assign init_valid = start;
+  assign init_slot = seq[5:0];
+  assign init_parts_minus_one = planned_parts_minus_one;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq <= 8'd0;
+      credits <= 8'd0;
+      credit_in <= 1'b0;
+    end else begin
+      if (start) begin
+        seq <= seq + 8'd1;
+      end
+      credit_in <= tx_credit;
+      credits <= start ? credits_used : credits_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      packet_seq <= seq;
+    end
+  end
+
+  pdma_tx_read_splitter u_splitter (
+    .clk(clk),
+    .rst(rst),
+    .max_read(max_read),
+    .load_ready(),
+    .load(start),
+    .load_addr(planned_addr),
+    .load_first_bytes(planned_first_bytes),
+    .load_rest_bytes(planned_rest_bytes),
+    .part_valid(part_valid),
+    .part_addr(part_addr),
+    .part_bytes(part_bytes),
+    .part_offset(part_offset),
+    .part_last(),
+    .part_accept(part_accept)
+  );
+
+  // packet tag entry
+  assign part_entry = {1'b1, 43'd0, part_offset, packet_seq};
+
+endmodule
