@@ -57,6 +57,7 @@ module pdma_rx #(
   logic beat_write;
   logic start;
   logic [$clog2(BEATS+1)-1:0] beats_held;
+  logic beat_discard;
   logic [$clog2(PACKETS+1)-1:0] packets_held;
   logic [1:0] packets_in_stages;
   logic writeback_full;
@@ -109,6 +110,7 @@ module pdma_rx #(
     .rx_sop(rx_sop),
     .rx_eop(rx_eop),
     .beats_held(beats_held),
+    .beat_discard(beat_discard),
     .packets_held(packets_held),
     .packets_in_stages(packets_in_stages),
     .writeback_full(writeback_full),
@@ -228,6 +230,7 @@ module pdma_rx #(
     .beat_data(rx_data),
     .beat_last(rx_eop),
     .beats_held(beats_held),
+    .beat_discard(beat_discard),
     .packet_valid(packet_valid),
     .packet_accept(packet_accept),
     .packet_buffer(packet_buffer),

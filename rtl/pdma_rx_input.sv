@@ -10,6 +10,7 @@ module pdma_rx_input #(
   input  logic rx_sop,
   input  logic rx_eop,
   input  logic [$clog2(BEATS+1)-1:0] beats_held,
+  input  logic beat_discard,
   input  logic [$clog2(PACKETS+1)-1:0] packets_held,
   input  logic [1:0] packets_in_stages,
   input  logic writeback_full,
@@ -30,9 +31,14 @@ module pdma_rx_input #(
   // rx_ready rises only when the next beat is sure to find room, and a possible
   // packet start also a write-back entry and a place among the decisions. No start
   // is taken in the cycle after another, which keeps the table port free for the
-  // first one's pointer read. The counts leave out this cycle's removals, which
-  // costs at most a cycle of rate.
-  assign beat_room = beat_write ? (32'(beats_held) < BEATS - 1) : (32'(beats_held) < BEATS);
+  // first one's pointer read.
+  //
+  // A beat sent to the write lane this cycle still counts as held, to keep wr_ready
+  // out of rx_ready. That costs an accepted packet one rx cycle, which its link header
+  // takes from the lane anyway. A discarded beat counts as gone, because a dropped
+  // packet must keep full rate.
+  assign beat_room = beat_discard
+                   | (beat_write ? (32'(beats_held) < BEATS - 1) : (32'(beats_held) < BEATS));
   assign packet_room = 32'(packets_held) + 32'(packets_in_stages) < PACKETS;
   assign start_room = ~start & ~writeback_full & packet_room;
 

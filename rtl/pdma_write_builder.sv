@@ -4,7 +4,7 @@
 // packet's decision joins them three cycles later. An accepted packet leaves as data
 // requests of at most max_payload bytes from buffer + 64, beat for beat, and then as
 // the 16-byte link header at the buffer base. A dropped packet's beats are discarded
-// at one a cycle. The whole builder holds while the write lane is stalled.
+// at one a cycle, also while the write lane is stalled, since they never reach it.
 module pdma_write_builder #(
   parameter int BEATS = 8,
   parameter int PACKETS = 4
@@ -17,6 +17,7 @@ module pdma_write_builder #(
   input  logic [511:0] beat_data,
   input  logic beat_last,
   output logic [$clog2(BEATS+1)-1:0] beats_held,
+  output logic beat_discard,
 
   // packet decisions
   input  logic packet_valid,
@@ -84,7 +85,6 @@ module pdma_write_builder #(
   logic lane_free;
   logic send_data;
   logic send_link;
-  logic discard;
   logic take_beat;
   logic take_packet;
   logic [127:0] link_header;
@@ -183,24 +183,22 @@ module pdma_write_builder #(
   assign lane_free = ~wr_valid | wr_ready;
   assign send_link = link_phase;
   assign send_data = ~link_phase & packet_available & beat_available & head_accept;
-  assign discard = ~link_phase & packet_available & beat_available & ~head_accept;
-  assign take_beat = lane_free & (send_data | discard);
-  assign take_packet = lane_free & (send_link | (discard & head_last));
+  assign beat_discard = ~link_phase & packet_available & beat_available & ~head_accept;
+  assign take_beat = (lane_free & send_data) | beat_discard;
+  assign take_packet = (lane_free & send_link) | (beat_discard & head_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       started <= 1'b0;
       link_phase <= 1'b0;
-    end else if (lane_free) begin
-      if (send_link) begin
-        started <= 1'b0;
-        link_phase <= 1'b0;
-      end else if (send_data) begin
-        started <= 1'b1;
-        link_phase <= head_last;
-      end else if (discard) begin
-        started <= ~head_last;
-      end
+    end else if (lane_free & send_link) begin
+      started <= 1'b0;
+      link_phase <= 1'b0;
+    end else if (lane_free & send_data) begin
+      started <= 1'b1;
+      link_phase <= head_last;
+    end else if (beat_discard) begin
+      started <= ~head_last;
     end
   end
 
