@@ -328,7 +328,9 @@ reaches the number of buffers in a block, it is cleared, and the block is put
 back at the tail of its queue's ring with its address and number, ready for
 another pass. Frees of one block may come back to back, in any order of its
 buffers. The driver frees only buffers that it has received, so a block comes
-back only after the queue has moved past its last buffer.
+back only after the queue has moved past its last buffer. A returned block is
+usable for packets whose first beat is accepted 32 or more cycles after the
+free doorbell that completed it.
 
 Meeting requests
 ^^^^^^^^^^^^^^^^
@@ -396,14 +398,19 @@ Transmit beats
 
 Each completion beat of a packet read becomes one ``tx`` beat, with the packet's
 sequence number, its byte offset within the packet and its byte count. Beats of
-different packets interleave. ``tx_last`` is set on the beat that completes the
+different packets interleave, and the beats of one completion leave in order.
+Sequence numbers start at 0 after a host reset. A packet slot is free again
+once the packet's last beat (or abort beat) has been accepted on ``tx``. ``tx_last`` is set on the beat that completes the
 last part of the packet. When any part of a packet ends with an error, the
 packet's later beats are discarded, and once all its parts have ended one beat
 with ``tx_last`` and ``tx_abort`` (``tx_bytes`` 0) closes it. The packet buffer
 then drops it and returns its slot. A completion error also sets STATUS bit 0.
 
-A completion whose tag has no read outstanding is accepted and dropped, with
-STATUS bit 1. ``cpl_ready`` falls only while the descriptor staging buffer is
+An error completion ends its request whatever its final bit says. When a
+descriptor read ends with an error, the descriptors it would have returned are
+skipped, with STATUS bit 0 and no sequence number used. ``tx_offset`` of an
+abort beat carries no meaning. A completion whose tag has no read outstanding
+is accepted and dropped, with STATUS bit 1. ``cpl_ready`` falls only while the descriptor staging buffer is
 full or ``tx`` is not ready.
 
 Reset behaviour

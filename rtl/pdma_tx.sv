@@ -149,7 +149,8 @@ module pdma_tx (
 
   // packet reads
   logic [5:0] check_slot;
-  logic check_busy;
+  logic check_advance;
+  logic check_free;
   logic init_valid;
   logic [5:0] init_slot;
   logic [5:0] init_parts_minus_one;
@@ -173,7 +174,8 @@ module pdma_tx (
     .word_skip(word_skip),
     .word_taken(word_taken),
     .check_slot(check_slot),
-    .check_busy(check_busy),
+    .check_advance(check_advance),
+    .check_free(check_free),
     .init_valid(init_valid),
     .init_slot(init_slot),
     .init_parts_minus_one(init_parts_minus_one),
@@ -255,7 +257,8 @@ module pdma_tx (
     .clk(clk),
     .rst(rst),
     .check_slot(check_slot),
-    .check_busy(check_busy),
+    .check_advance(check_advance),
+    .check_free(check_free),
     .init_valid(init_valid),
     .init_slot(init_slot),
     .init_parts_minus_one(init_parts_minus_one),

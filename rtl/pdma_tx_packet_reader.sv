@@ -17,7 +17,8 @@ module pdma_tx_packet_reader (
   input  logic word_skip,
   output logic word_taken,
   output logic [5:0] check_slot,
-  input  logic check_busy,
+  output logic check_advance,
+  input  logic check_free,
   output logic init_valid,
   output logic [5:0] init_slot,
   output logic [5:0] init_parts_minus_one,
@@ -140,7 +141,8 @@ module pdma_tx_packet_reader (
   assign credits_kept = credits + {7'd0, credit_in};
   assign credits_used = credits - {7'd0, ~credit_in};
   assign check_slot = seq[5:0];
-  assign start = planned & ~part_valid & credits != 8'd0 & ~check_busy;
+  assign start = planned & ~part_valid & credits != 8'd0 & check_free;
+  assign check_advance = start;
   assign init_valid = start;
   assign init_slot = seq[5:0];
   assign init_parts_minus_one = planned_parts_minus_one;

@@ -3,7 +3,8 @@ module pdma_tx_slot_table (
   input  logic clk,
   input  logic rst,
   input  logic [5:0] check_slot,
-  output logic check_busy,
+  input  logic check_advance,
+  output logic check_free,
   input  logic init_valid,
   input  logic [5:0] init_slot,
   input  logic [5:0] init_parts_minus_one,
@@ -22,9 +23,22 @@ module pdma_tx_slot_table (
   logic [SLOTS-1:0] error;
   logic [5:0] parts_left [SLOTS];
 
-  assign check_busy = busy[check_slot];
   assign lookup_last = parts_left[lookup_slot] == 6'd0;
   assign lookup_error = error[lookup_slot];
+
+  // The free check for the reader is registered from the busy bits of this
+  // cycle, for the slot it will ask about next. A slot freed in this cycle thus
+  // shows free one cycle late, and a slot started in this cycle is never the
+  // one asked about next.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_free <= 1'b1;
+    end else if (check_advance) begin
+      check_free <= ~busy[check_slot + 6'd1];
+    end else begin
+      check_free <= ~busy[check_slot];
+    end
+  end
 
   // busy until the last beat leaves
   always_ff @(posedge clk) begin
