@@ -144,9 +144,16 @@ module pdma_rx_reclaim (
 
   assign block_full = counter_sum >= {3'd0, per_block};
 
+  // We pick each byte with a constant index. Yosys turns a variable part-select on
+  // the left into a shift by a negative amount, which Verilator gets wrong in the netlist.
   always_comb begin
-    written_word = update_word;
-    written_word[update.block[1:0] * 8 +: 8] = block_full ? 8'd0 : counter_sum;
+    for (int i = 0; i < 4; i++) begin
+      if (update.block[1:0] == 2'(i)) begin
+        written_word[i*8 +: 8] = block_full ? 8'd0 : counter_sum;
+      end else begin
+        written_word[i*8 +: 8] = update_word[i*8 +: 8];
+      end
+    end
   end
 
   // counter memory port
