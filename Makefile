@@ -1,0 +1,51 @@
+# pdma build targets
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Flow runs
+# Each run has its own folder under build/flow. NUM_CORES bounds the threads
+# of one run.
+RUN ?= base
+NUM_CORES ?= 4
+FLOW_WORK = build/flow/$(RUN)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pdma/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/pdma/base
+MODES = fast slow shift
+
+# The platform sets DONT_USE_CELLS itself, so the project's list goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: ci synth floorplan place ci-place clean-flow $(addprefix check-mode-,$(MODES))
+
+synth floorplan place:
+	$(ORFS) $@
+
+# CI on every landing
+ci:
+	signoff run signoff/pdma.toml --only lock,design,bench
+	$(MAKE) ci-place
+
+# Flow through global placement with its checks, then the constraints of
+# every mode, the early sign-off and the floorplan targets.
+ci-place:
+	$(ORFS) 3_3_place_gp
+	$(MAKE) -j3 $(addprefix check-mode-,$(MODES))
+	signoff run signoff/pdma.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# The three mode checks run side by side, each into its own log.
+$(addprefix check-mode-,$(MODES)): check-mode-%:
+	$(ORFS) run RUN_SCRIPT=flow/scripts/check_mode.tcl \
+	  RUN_LOG_NAME_STEM=check_mode_$* CHECK_MODE=$* > /dev/null \
+	  || (tail -25 $(FLOW_LOGS)/check_mode_$*.log; exit 1)
+	@tail -1 $(FLOW_LOGS)/check_mode_$*.log
+
+clean-flow:
+	rm -rf $(FLOW_WORK)

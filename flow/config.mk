@@ -1,0 +1,77 @@
+# OpenROAD-flow-scripts settings for pdma
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export SCRIPTS_HOME = $(PROJECT_DIR)/flow/scripts
+export CONSTRAINTS_HOME = $(PROJECT_DIR)/flow/constraints
+
+export DESIGN_NAME = pdma
+export DESIGN_NICKNAME = pdma
+export PLATFORM = asap7
+export NUM_CORES ?= 4
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+# The source list is the one in design.json, package first.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+
+# The flow times the fast mode. Slow and shift are held to their own files
+# by the mode checks after placement and by sign-off.
+export SDC_FILE = $(CONSTRAINTS_HOME)/pdma_fast.sdc
+
+# Macros
+MACRO_NAMES = fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Synthesis
+export SYNTH_SCRIPT = $(SCRIPTS_HOME)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# An enable shared by fewer registers stays a mux, since a gate costs about
+# the area of a flip-flop and adds a branch to the tree.
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_REGISTERS = 4
+
+# Floorplan
+# The outline comes from the synthesized cell and SRAM area with scan
+# flip-flops (14,540 um2) at the specification's 53% starting utilization, as
+# a 4:1 strip on the row and site grid: a core of 331.236 x 82.89 um (307 rows)
+# at 52.96%, inside a 2.16 um margin. The planned 312 x 78 um strip would start
+# at 59.7%.
+export DIE_AREA = 0 0 335.556 87.21
+export CORE_AREA = 2.16 2.16 333.396 85.05
+export MACRO_PLACEMENT_TCL = $(SCRIPTS_HOME)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(SCRIPTS_HOME)/scan_swap.tcl
+export IO_CONSTRAINTS = $(SCRIPTS_HOME)/pin_place.tcl
+export PDN_TCL = $(SCRIPTS_HOME)/pdn.tcl
+export POST_PDN_TCL = $(SCRIPTS_HOME)/check_supply.tcl
+
+# Placement
+# The stock metrics reports took minutes a stage at full size. Timing is
+# reported by the project's own runs instead.
+export SKIP_REPORT_METRICS = 1
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(SCRIPTS_HOME)/pin_spacing.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS_HOME)/check_place.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
