@@ -21,14 +21,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci synth floorplan place ci-place clean-flow $(addprefix check-mode-,$(MODES))
+.PHONY: ci synth floorplan place ci-place clean-flow model $(addprefix check-mode-,$(MODES))
 
 synth floorplan place:
 	$(ORFS) $@
 
-# CI on every landing
+# CI on every landing: the bench and its mutants, then the flow through
+# placement. The sign-off runs get folders of their own, since a run empties
+# its folder.
 ci:
-	signoff run signoff/pdma.toml --only lock,design,bench
+	signoff run signoff/pdma.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) ci-place
 
 # Flow through global placement with its checks, then the constraints of
@@ -49,3 +51,8 @@ $(addprefix check-mode-,$(MODES)): check-mode-%:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# Murphi models of the buffer ownership protocol and the allocator pipeline,
+# outside CI (Debian package rumur).
+model:
+	bash model/run.sh

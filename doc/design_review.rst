@@ -4,17 +4,19 @@ Foamflower-PDMA design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets, and the fixes below are now in the specification.
 R15 to R17 came from a second reading of the fixed plan, and each of their
-failing cases held against it.
+failing cases held against it. The cases were worked with the 16 engines of the
+plan. They hold in the same way with the 8 engines now built, and the bench
+runs them at that count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 7 33 25
+   :widths: 5 29 7 31 28
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
-     - bench run or check
+     - covered by
    * - R1
      - A 1,500-byte packet ends with beat 23, but its header left in cycle 5
        without the length. A 2,100-byte packet in a 2 KB buffer is found too
@@ -23,17 +25,18 @@ failing cases held against it.
      - ``rx`` carries the length with the first beat, and an oversize packet
        is dropped before any write. Data starts at offset 64 and the link
        header is written last.
-     - review-case run, oversize drop and header order
+     - ``+test=rx_drops`` (oversize packets), and the bench's header-order
+       check in every run
    * - R2
      - An unbound queue's context is two words of a single-port table behind
        input and output registers. It loads in cycle 5, and ``wr_valid``
        rises in cycle 8.
      - high
      - The queue number goes from the pins into the table's address register,
-       and the table output feeds the select logic without a register. The
-       first request leaves in cycle 5.
-     - ``+test=latency`` (``rx_latency_cycles`` at most 7), ``slack`` in fast
-       at SS
+       and the table output feeds the engines without a register. The first
+       request leaves in cycle 5.
+     - ``+test=latency`` (5 cycles, limit 7), and ``slack`` in fast at SS
+       once routed
    * - R3
      - With 64-byte packets over 17 queues and 16 engines, queue 0 is evicted
        by queue 16 and arrives next. Its write-back and its reload meet on the
@@ -41,9 +44,9 @@ failing cases held against it.
      - high
      - A four-entry write-back buffer, searched by the engine compare, writes
        evicted contexts back in free port cycles. A context taken back leaves
-       the buffer.
-     - review-case run, 64-byte packets over 17 queues with the chain
-       checked, and the allocator model in ``make model``
+       the buffer and its writes are cancelled.
+     - ``+test=rx_chain`` (64-byte packets over 9 to 16 queues), and the
+       allocator model in ``make model``
    * - R4
      - With 4 KB buffers every packet ends a block. A burst of 64-byte
        packets every 2 cycles finds the single read-ahead block still
@@ -51,17 +54,16 @@ failing cases held against it.
      - medium
      - Buffers are 256 B to 2 KB, each engine reads two blocks ahead, and the
        ring head moves only when a block is used.
-     - review-case run, bursts of short packets on 2 KB buffers
+     - ``+test=rx_chain`` (bursts of 64-byte packets on 2 KB buffers)
    * - R5
      - A 16-descriptor batch is four beats and eight writes of the
        single-port descriptor store, shared with the fetcher's reads, so
        ``cpl_ready`` falls and packet completions wait.
      - medium
-     - A two-beat staging buffer feeds the store, the fetcher's reads take the
-       free cycles, and ``cpl_ready`` falls only when the staging buffer is
-       full.
-     - review-case run, back-to-back batches under load, and
-       ``+test=workload`` (``tx_gbps`` at least 504)
+     - A staging queue of two beats feeds the store, the fetcher's reads take
+       the free cycles, and ``cpl_ready`` falls only when the queue is full.
+     - ``+test=tx_cases`` (back-to-back batches under load),
+       ``+test=workload`` (520.4 Gb/s transmit)
    * - R6
      - A Completer Abort on the ninth completion of packet 103 leaves it
        without a last beat. Packets 104 to 115 wait behind it in sequence
@@ -69,7 +71,8 @@ failing cases held against it.
      - high
      - A beat with ``tx_last`` and ``tx_abort`` closes the packet, and the
        packet buffer drops it and returns its credit.
-     - review-case run, error completion mid-packet
+     - ``+test=tx_cases`` (error completions), ``+test=random`` seeds 1 and
+       2
    * - R7
      - With 2 KB buffers and one posted block, packet 2 takes the block's
        second buffer, but its next-hop lies in a block not yet posted. The
@@ -77,8 +80,8 @@ failing cases held against it.
      - high
      - A packet is accepted only when its own buffer and the next one are
        both known.
-     - review-case run, empty ring and a ring that runs dry, and the
-       ownership model
+     - ``+test=rx_drops`` (a ring that runs dry), ``+test=rx_rotate`` (every
+       ring dry), and the ownership model
    * - R8
      - ``clk_rst_n`` asserted 100 ps after a ``host_clk`` edge clears an
        enable asynchronously and gives a 270 ps high phase. ``host_rst_n``
@@ -87,20 +90,21 @@ failing cases held against it.
      - high
      - Each reset enters through a synchronizer and acts at one edge. Ready
        outputs drop a cycle before the datapath clears. ``clk_rst_n`` resets
-       the host domain first and then clears the enables at their clocks'
-       falling edges.
-     - ``+test=reset_clk``, ``+test=reset_host``, ``+test=rate_switch``,
-       ``crossings``, four-state reset simulation
+       the host domain first and stops the mux gates 45 ns later.
+     - ``+test=reset_clk``, ``+test=reset_host``, ``+test=rate_switch``, and
+       ``crossings`` and the four-state reset simulation, both still to be
+       run
    * - R9
      - After a completed write both handshake toggles are 1. A host reset
        alone clears one of them, so the write is done again after release
        and a read in the first cycle after is answered with stale data. A cfg
        reset alone fails the same way in reverse.
      - high
-     - Each reset passes into the other domain, both toggles and their
-       synchronizers reset when either side does, and an access during a host
-       reset completes at once with a defined value.
-     - ``+test=reset_host``, ``+test=reset_cfg``, ``crossings``
+     - Reset bridges pass each reset to the other side, both toggles and
+       their synchronizers reset when either side does, and an access during
+       a host reset completes at once with a defined value.
+     - ``+test=reset_host``, ``+test=reset_cfg``, and ``crossings``, still
+       to be run
    * - R10
      - A spine fed from the mux at the west edge and tapped along 300 um
        clocks the west taps about 100 ps before the east ones. That is over
@@ -109,17 +113,18 @@ failing cases held against it.
      - high
      - An untapped trunk to the middle of the strip, then a symmetric
        fishbone with each tap at equal wire length from the mux.
-     - skew and insertion script at both rates, ``clocks``
+     - skew and insertion script at both rates and ``clocks``, on the clock
+       tree run, still to be run
    * - R11
      - 100-byte packets rotating over 64 queues miss each time and cost four
        table port cycles each, so ``rx`` moves half a beat per cycle. The
        1,500-byte workload does not show it.
      - medium
      - The specification counts table port cycles per packet (one bound,
-       four unbound) and states that packets of three data beats (129 bytes)
-       and longer keep full rate while queues rotate.
-     - review-case run, short packets over 64 queues (``rx_rotate_gbps``
-       against the specification, section Table port use and short packets)
+       four on a miss) and states that packets of three data beats (129
+       bytes) and longer keep full rate while queues rotate.
+     - ``+test=rx_rotate`` (408.1 Gb/s at 192 B, 274.2 at 129 B, 217.6 at
+       100 B)
    * - R12
      - Two LVT AO22 stages for the muxes take about 75 ps at SS, and an LVT
        tree of this size about 300 ps, which gives about 375 ps of insertion
@@ -127,16 +132,16 @@ failing cases held against it.
      - medium
      - SLVT for the mux, the trunk and the clock buffers, with a budget of
        60 + 130 + 130 = 320 ps.
-     - skew and insertion script, SLVT share script (at most 28%)
+     - skew and insertion script and SLVT share script, on the clock tree
+       run, still to be run
    * - R13
      - About 10,300 flip-flops at 0.36 um2 take 57% of the cell area that a
        300 by 75 um core at 53% leaves after the macros.
      - low
-     - The first floorplan is 312 by 78 um, and the outline is set at RTL
-       freeze from the synthesized cell area. The inventory in the
-       specification, section Size and outline, now counts about 16,700 flip-flops, which puts 312 by 78 um at 59% and
-       the outline near 329 by 82 um.
-     - floorplan check (utilization), ``placement``
+     - The outline is set from the measured area at 53% (core 331.236 x
+       82.89 um).
+     - floorplan check (utilization) and ``placement`` on the new outline,
+       still to be run. The 312 by 78 um strip failed the check at 59.7%.
    * - R14
      - The mux's shortest phase is half a ``clk_g5`` period, 470.6 ps, so the
        470 ps limit leaves 0.6 ps for duty-cycle distortion in the tree.
@@ -144,8 +149,8 @@ failing cases held against it.
      - None. The rate-switch run measures the logic with ideal clocks, and
        sign-off's pulse-width slack covers the tree. The specification notes
        the margin.
-     - ``+test=rate_switch`` (``host_clk_pulse_ps`` at least 470), ``slack``
-       (pulse width)
+     - ``+test=rate_switch`` (470 ps), and ``slack`` (pulse width) on the
+       clock tree run, still to be run
    * - R15
      - With 16 transmit doorbells queued, ``db_ready`` waits for a batch read,
        the read waits for a tag, and tags come back only with completions.
@@ -155,7 +160,8 @@ failing cases held against it.
      - At most 16 transmit doorbells are outstanding, the driver reads the
        consumed count in TX_DOORBELLS_DONE, and a 17th is dropped with STATUS
        bit 2. ``db_ready`` never waits for a read.
-     - review-case run, 17 transmit doorbells outstanding
+     - ``+test=tx_cases`` (17 doorbells, and doorbells while the read lane is
+       blocked)
    * - R16
      - One read per packet crosses a 4 KB boundary or exceeds the maximum read
        request size, for example 1,500 bytes at 0x10000E00, or a 256-byte
@@ -163,8 +169,8 @@ failing cases held against it.
      - high
      - Each read is split at each multiple of ``max_read``, each part takes
        one tag, and ``tx_last`` is set only when all parts have arrived.
-     - review-case run, a read across a 4 KB boundary and one longer than
-       ``max_read``
+     - ``+test=tx_cases`` (reads split at ``max_read`` and at 4 KB
+       boundaries)
    * - R17
      - A sequence bit per packet or per pass cannot tell a stale link header
        from a new one. With 2 KB buffers and blocks A and B, A is freed early
@@ -173,5 +179,10 @@ failing cases held against it.
      - high
      - The filled bit is 1 in all headers, and the driver clears it before
        it posts a block or frees a buffer.
-     - review-case run, a stale header from an earlier pass, and the
-       ownership model with the clear rule switched off as its counterexample
+     - ``+test=rx_chain`` (blocks over several passes), the bench's
+       stale-header check in every run, and the ownership model without the
+       clear
+
+All twelve bench runs pass on the current RTL. Sign-off has not yet run on a
+routed design, so the timing, crossing and clock checks named above are still
+to be run, and so is the placement of the new outline.

@@ -4,12 +4,13 @@ Protocol models
 The receive side hands 4 KB blocks and their buffers back and forth between the
 driver and the hardware, and the allocator keeps each queue's place in that
 exchange in engines, a write-back buffer and a single-port address table. We
-model-checked both before the allocator RTL was final, with two Murphi models in
-``model/``. The buffer ownership model follows the messages between the driver
-and the hardware. The allocator model follows the receive pipeline cycle by
-cycle, with its tables and the stalls and bypasses of the architecture (sections
-Units and Receive pipeline) and of the interface specification (sections
-Receive operation and Meeting requests).
+model-checked both with two Murphi models in ``model/`` while the allocator RTL
+was being written. The buffer ownership model follows the messages between the
+driver and the hardware. The allocator model follows the receive pipeline cycle
+by cycle, with its tables and with the stalls and bypasses of the specification
+(sections Allocation engines, Receive pipeline, Reclaim and Table port use and
+short packets) and of the interface specification (sections Receive operation
+and Meeting requests).
 
 ``make model`` runs both with ``model/run.sh``, outside CI. The script needs the
 Debian package ``rumur`` and a C compiler, builds every case in
@@ -17,8 +18,8 @@ Debian package ``rumur`` and a C compiler, builds every case in
 when a tool is missing, when a case runs past five minutes, when a case that
 should pass finds an error, or when a counterexample case does not find the
 error it was kept for. ``model/run.sh NAME`` runs one case. A whole run takes
-about five and a half minutes, with the verifiers built four at a time and the
-checks run on four threads.
+about five minutes, with the verifiers built four at a time and the checks run
+on four threads.
 
 What the models check
 ---------------------
@@ -30,20 +31,22 @@ receiving state does not expect is an error in its own right.
 property    how it is checked
 ==========  ======================================================================
 ownership   Every buffer has one owner at a time. The hardware may write only a
-            buffer it owns, the driver may take only a header the hardware has
-            written in this pass, and a packet may go only to a buffer that is
-            unused in this pass. A block returns to its ring only when every
-            buffer of it has been freed.
+            buffer it owns, the driver may take only a header that the hardware
+            has written in this pass, and a packet may go only to a buffer that
+            is unused in this pass. A block joins its ring only when every
+            buffer of it is back with the hardware, and a context that an engine
+            loads names no buffer in use.
 data        Every packet goes to the buffer named as next hop in the queue's
-            last link header, and a queue's saved context (engine, write-back
-            entry or table) always names that buffer.
+            last link header. In the allocator model a context must also agree
+            with that header whenever it moves between an engine, the
+            write-back buffer and the table.
 order       The buffers of a block are used in address order, and a block is
             used only when it is the ring head (the read-ahead copy is compared
             with the ring).
-deadlock    A liveness property says that from every reachable state the queue
+deadlock    A liveness property says that from every reachable state each queue
             can again take a packet and, in the ownership model, the driver can
-            again receive one. The allocator model also needs ``rx_ready`` to
-            come back.
+            again receive one. In the allocator model ``rx_ready`` must also
+            never stay low for more than one cycle in a row.
 ==========  ======================================================================
 
 Buffer ownership model
@@ -57,8 +60,10 @@ applies the writes in order. Host memory keeps a filled bit and a next-hop
 address per buffer, and the driver follows the chain from the first buffer of
 the first block it posted to a queue. The hardware keeps, per queue, a ring,
 up to two read-ahead blocks, the current buffer and the next-hop buffer, and a
-free counter per block. A block whose counter reaches the number of buffers
-goes back to the tail of its ring and is used again.
+free counter per block. When the next hop passes the end of its block, it moves
+into the first read-ahead block and the ring head moves. A block whose counter
+reaches the number of buffers goes back to the tail of its ring and is used
+again.
 
 Memory starts with every filled bit set, as if an earlier user had left headers
 behind. The driver clears byte 11 of each buffer before it posts the block and
@@ -82,7 +87,9 @@ a new packet. One queue has blocks A and B of two buffers each. Packets 1 to 3
 go to A0, A1 and B0. The driver receives packets 1 and 2 and frees A without
 clearing byte 11, so A returns to the ring. Packet 4 goes to B1 with A0 as next
 hop. After packet 4 the driver looks at A0, finds the filled bit of packet 1 and
-takes it as packet 5, while A0 still belongs to the hardware.
+takes it as packet 5, while A0 still belongs to the hardware. This is the case
+of finding R17 in the specification, section Write requests and the link
+header.
 
 Without the clear on post (``CLEAR_ON_POST`` false), the driver posts A right
 after reset and takes the garbage header in A0 as its first packet.
@@ -107,17 +114,25 @@ cycle  work                                                  table port         
 =====  ====================================================  ==================  =================
 0      first beat accepted while the registered
        ``rx_ready`` is high
-1      compare with the engines and the write-back entries   word q
+1      compare with the engines and the write-back entries   word q, for every
+                                                             packet
 2      context taken from a write-back entry or the table    word 64 + q, for    head slot, for a
        output, ring head read for a queue that holds no      a cycle 1 miss      queue without an
-       engine or loses it in this cycle                                          engine
+       engine or loses it in this cycle and whose saved                          engine and
+       context lacks a buffer                                                    without two
+                                                                                 buffers
 3      compare again, then advance the engine that holds
        the queue, or load a free or least recently used
        engine from the write-back entry or the table words
-       and push the evicted context, select a read-ahead
-       block at a block end, drop if two buffers are not
-       known
+       and push the evicted context, drop if two buffers
+       are not known
 =====  ====================================================  ==================  =================
+
+The advance moves the current address to the pointer's buffer and the pointer
+on by one buffer. Past the end of a block the pointer moves into the first
+read-ahead block and the ring head moves, as the specification says (section
+Allocation engines). With no block read ahead the pointer stays unknown, and
+the next packet takes the first read-ahead block if there is one by then.
 
 In cycles that the table port has free, the oldest write-back entry writes word
 q and then word 64 + q, and leaves the buffer after the second write. The ring
@@ -126,8 +141,9 @@ a block return, a post, then one read-ahead (the least recently used engine
 first). An engine keeps at most one read-ahead in flight. The reclaim unit
 reads the counter word in the cycle the free leaves the doorbell register, adds
 the count in the next cycle and writes the word in the one after. A free waits
-in the doorbell register while a counter write takes the port, and a post waits
-while the ring port is taken.
+in the doorbell register while a counter write takes the port, a post waits
+while the ring port is taken, and a block return that finds the port taken
+waits one cycle in a register.
 
 Configurations
 ^^^^^^^^^^^^^^
@@ -140,19 +156,20 @@ entries in all of them.
 case                    queues  engines  blocks x buffers  ring   driver
 ======================  ======  =======  ================  =====  ==================================
 allocator               3       2        2 x 2             2      posts every block at reset, and a
-                                                                  block returns at the end of the
-                                                                  cycle that fills it, past the
-                                                                  counter and the ring port
+                                                                  block returns in the cycle that
+                                                                  fills it, past the counter and the
+                                                                  ring port
 allocator_reclaim       2       2        2 x 2             2      posts and frees single buffers or
                                                                   whole blocks at any time
 allocator_three_blocks  1       1        3 x 2             3      as above
 ======================  ======  =======  ================  =====  ==================================
 
-The first configuration has evictions, reloads from the write-back buffer and
-from the table, write-backs and the ``rx_ready`` count below. The other two have
-the counter, its bypass, block returns and posts that wait for the ring port,
-and two read-ahead blocks. Each configuration also states reachability covers
-for these cases, and a cover that is never hit fails the run.
+The first configuration has the evictions, the reloads from the write-back
+buffer and from the table, the write-backs and the ``rx_ready`` count below.
+The other two have the counter and its bypass, block returns and posts that
+wait for the ring port, and two read-ahead blocks. Each configuration states
+reachability covers for these cases, and a cover that is never hit fails the
+run.
 
 What had to be decided
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -160,72 +177,64 @@ What had to be decided
 * The table port serves the pointer read of cycle 2 first, then the read of
   cycle 1, then a write-back. ``rx_ready`` falls for one cycle after a cycle 1
   miss, and a packet in cycle 1 whose read is refused waits a cycle if it
-  misses too. This makes exact the stall that the architecture states in
-  section Units, where ``rx_ready`` falls only while the table port or the
-  write lane is busy.
+  misses too. This makes exact the stall that the specification describes in
+  section Table port use and short packets.
 * ``rx_ready`` also falls when the write-back entries plus the packets in
-  cycles 1 to 3 plus one come to more than four, so an eviction always finds
-  an entry. The entries hold distinct queues that hold no engine (an
-  invariant), so at three queues and two engines the buffer never holds more
-  than one context and the full buffer itself is not reached.
-* A reload from the write-back buffer takes the entry out, and the entry's
-  write-backs stop.
+  cycles 1 to 3 plus one come to more than four. Every packet in flight can
+  evict a context in cycle 3, so a fall only when the buffer is full comes up
+  to three entries too late. The entries hold distinct queues that hold no
+  engine, so at three queues and two engines the buffer never holds more than
+  one context, and the full buffer itself is not reached.
+* A reload from the write-back buffer takes the entry out, and its write-backs
+  stop, as the specification says.
 * The table's valid bits read 0 for a queue that was never written back after
-  reset (a clear after reset or per-queue flags).
+  reset, by a clear after reset or by per-queue flags.
 * The least recently used engine is the one whose last packet reached cycle 3
   longest ago. A free engine is taken first.
-* At the end of a block the pointer is left unknown and the next packet selects
-  the first read-ahead block, which moves the ring head.
 * The ring is kept with its head in slot 0. The RTL's head pointer is a
   rotation of this.
 
 Rules the pipeline needs
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The cycle table of the architecture does not fix the five rules below, and the
-model fails without each of them. They are constants in ``allocator.m``, and
+The specification does not fix the five rules below, and the model fails
+without each of them. They are constants in ``allocator.m``, and
 ``model/run.sh`` runs each one switched off to show its counterexample.
 
 1. **Advance bypass.** A packet takes its buffer and next hop from the engine
-   in cycle 3, after the advance of the packet ahead of it. The value selected
-   in cycle 2 serves only an unbound queue. Without this, two back-to-back
-   packets of a bound queue both go to the same buffer.
+   in cycle 3, after the advance of the packet ahead of it. The address
+   selected in cycle 2 serves only a queue that holds no engine. Without this,
+   the third of three packets of a bound queue goes to the buffer of the
+   second when the two arrive back to back.
 2. **Bind in cycle 3.** The queue compare against the engines and the
    write-back buffer is repeated in cycle 3, where the engine is advanced or
    loaded. The compare of cycle 1 only decides whether word 64 + q is read in
    cycle 2. Without this, two back-to-back packets of a queue without an engine
    each load an engine, and a packet whose engine is taken by the packet ahead
-   advances another queue's context (the design review, finding R3).
+   advances another queue's context (finding R3 of the design review).
 3. **Ring head read at a bind.** A packet whose queue holds no engine in its
-   cycle 2, or whose engine is taken in that cycle, reads the ring head in cycle
-   2, first on the ring port. The block is loaded with the context as the first
-   read-ahead block. Without this, the first packet of every queue after reset
-   is dropped although its ring holds blocks, and so is every packet that binds
-   a queue whose saved pointer is at a block end.
+   cycle 2, or whose engine is taken in that cycle, and whose saved context
+   lacks a buffer, reads the ring head in cycle 2, first on the ring port. The
+   block is loaded with the context as the first read-ahead block. A pointer
+   valid bit kept in word q tells in cycle 2 whether the context lacks a
+   buffer. Without this rule, the first packet of every queue after reset is
+   dropped although its ring holds blocks, and so is the first packet after a
+   bind of a queue whose ring ran dry before it lost its engine.
 4. **Read-ahead cancelled at a load.** A read-ahead on its way when its engine
    is loaded with another queue is thrown away. Without this, the old queue's
    block lands in the new queue's read-ahead and is used out of ring order.
 5. **Counter bypass by word.** The reclaim bypass compares the counter word
-   (queue and block number bits 3:2) and forwards the whole word. A compare of
-   the block alone loses the count of the first of two back-to-back frees to
-   two blocks of one word, and that block never returns.
+   (queue and block number bits 3:2) and forwards the whole word, where the
+   specification (section Reclaim) names back-to-back frees of one block. A
+   compare of the block alone loses the count of the first of two
+   back-to-back frees to two blocks of one word, and that block never returns.
 
 With all five, every configuration passes, and a packet that binds its queue is
 never dropped while its ring held a block in its cycle 2. A packet of a queue
-whose engine sits at a block end can still be dropped shortly after a block
-joins an empty ring. With the ring port free the read-ahead needs two cycles
-from the ring write to the engine, and other requests on the port delay it
-further.
-
-Open points
-^^^^^^^^^^^
-
-The interface specification does not yet give the window above, in which a
-packet can be dropped although a block has just joined its queue's ring. It
-also does not say where a queue's first packet after reset goes. In both
-models that is the first buffer of the first block posted to the queue. The
-ring head read of rule 3 is a further ring access in cycle 2, which the cycle
-table of the architecture should list with the other macro accesses.
+whose engine has no next block can still be dropped shortly after a block joins
+the empty ring, as the specification says (section Allocation engines). With
+the ring port free the read-ahead needs two cycles from the ring write to the
+engine, and other requests on the port delay it further.
 
 Counterexample sequences
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -274,6 +283,16 @@ share one ring port, which is harsher than the four ring memories of the
 design. The least recently used choice is modeled for two engines only, and at
 this size the write-back buffer never holds more than one context.
 
+Open points
+^^^^^^^^^^^
+
+The interface specification does not yet give the window after a block joins
+an empty ring in which a packet can still be dropped. It also does not say
+where a queue's first packet after reset goes. In both models that is the first
+buffer of the first block posted to the queue. The ring head read of rule 3 is
+a further ring access in cycle 2, which the specification's pipeline table
+should list with the other macro accesses.
+
 Results
 -------
 
@@ -281,29 +300,8 @@ The figures come from ``model/run.sh`` with rumur 2025.02.02 on four threads
 (one thread for counterexamples, which are searched breadth first for the
 shortest trace).
 
-==============================  =========  =======  ==========================================
-case                            states     seconds  result
-==============================  =========  =======  ==========================================
-ownership                       170,924    4        pass
-ownership_three_blocks          22,612     0        pass
-ownership_no_clear_on_free      9,040      1        stale header taken as a new packet
-ownership_no_clear_on_post      5          0        stale header taken as a new packet
-ownership_one_block             10         0        deadlock
-allocator                       1,591,568  93       pass
-allocator_reclaim               670,738    128      pass
-allocator_three_blocks          7,624      1        pass
-allocator_no_advance_bypass     175        0        packet not written to the buffer named
-                                                    in the last header
-allocator_no_bind_in_cycle_3    59         0        queue bound to a second engine
-allocator_no_bind_spaced        679        0        packet not written to the buffer named
-                                                    in the last header
-allocator_no_head_read          8          0        packet dropped at a bind although its
-                                                    ring held a block
-allocator_no_read_cancel        4,236      0        read-ahead block is not the ring head
-allocator_no_read_ahead         384        0        liveness violated
-allocator_block_bypass          5,312      1        free count lost
-==============================  =========  =======  ==========================================
+RESULTS
 
-The last case but one switches the read-ahead off in the single-engine
-configuration, where no eviction can rescue a queue, to show that the liveness
-property fails when a queue can no longer go on.
+The case with the read-ahead switched off runs the single-engine configuration,
+where no eviction can rescue a queue, to show that the liveness property fails
+when a queue can no longer go on.

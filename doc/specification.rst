@@ -44,8 +44,8 @@ clock and reset    ``pdma_clocks``                   ``host_clk`` mux, test muxe
 
 The SRAMs sit behind wrappers with the kit's pin names. Their inputs come from
 flip-flops placed next to them, and their outputs pass a few gates at most
-before a register. The one exception is the address table, whose output feeds
-the engine select logic directly (see Receive pipeline).
+before a register. The exceptions are the address table and the ring memories,
+whose outputs feed the engines directly (see Receive pipeline).
 
 Receive operation
 -----------------
@@ -56,15 +56,29 @@ Blocks, rings and buffers
 The driver gives host memory to a queue in 4 KB blocks, each posted by doorbell
 with a block number from 0 to 15 that it keeps for the block's life. Each queue
 owns a ring of 16 block slots. The rings live in four ``fakeram_256x64``
-macros, 16 queues to a macro and 16 words to a queue, and a word holds the
-block address (52 bits) and the block number (4 bits). Head, tail and two state
-bits per ring are flip-flops. A post writes the tail, and so does a block that
-the reclaim unit returns. Both can reach one ring in one cycle, and both must
-land.
+macros. Queue q lives in macro q mod 4, in the 16 words from 16 x (q div 4), so
+neighbouring queues use different macros and a run of misses over queues 0, 1,
+2 and so on never queues up at one port. A word holds the block address (52
+bits) and the block number (4 bits). The head and count of every ring are
+flip-flops.
+
+Posts and block returns both append at a ring's tail. They take turns into one
+append stage, which finds the tail and checks for a full ring as it loads, so
+appends run at one every two cycles at most, and the post input takes one
+doorbell every two cycles. An append waits while binding reads its macro. The
+engines see an append a cycle after it is written, so that the engine holding
+the queue can take the block into its read-ahead.
 
 A block is cut into 2 to 16 buffers of ``buffer_size``, which is 256 B to 2 KB.
 Each buffer starts with a 64-byte header line, and the packet follows at
 offset 64. Packet beats then land on 64-byte boundaries and need no shifting.
+
+The driver must post at least two blocks to a queue before it receives on it.
+The packet in a block's last buffer needs its next hop in the following block,
+so with a single block the queue stops before the driver can free the block.
+The buffer ownership model shows this deadlock (Protocol models, section
+Counterexamples). After a reset, a queue's first packet goes to the first
+buffer of the first block posted to it.
 
 Allocation engines
 ^^^^^^^^^^^^^^^^^^
@@ -72,36 +86,71 @@ Allocation engines
 An allocation engine holds the context of one queue. The context is the queue
 number, the current address (the buffer that the queue's next packet takes),
 the allocation pointer (block address and buffer offset, naming the buffer
-after it) and up to two blocks read ahead from the ring head. ``NUM_ENGINES``
-is 16, and the design must work for any count from 8 to 32.
+after it), and a copy of the ring head and count with up to two blocks read
+ahead from the head. ``NUM_ENGINES`` is 8. The plan had 16, but the first
+synthesis put every count from 8 to 32 above the estimate of 50,000 instances,
+so we took the smallest accepted count (run record "Engine count from the
+first synthesis"). The RTL is written for any count from 8 to 32, and ID bits
+7:0 read the count.
 
-All engines compare an arriving queue number at once. The engine that holds the
-queue advances in one cycle. Its current address takes the pointer's buffer,
-the pointer moves on by one buffer, and when the pointer passes the end of its
-block the first read-ahead block takes the old block's place and the ring head
-moves. A ring read then refills the read-ahead, which takes 3 to 4 cycles. With
-two blocks read ahead, a burst of short packets that uses up a block with each
-packet still finds the next block ready (R4).
+All engines and the write-back buffer compare an arriving queue number at once,
+in the cycle after its first beat. A queue that holds no engine is bound at
+that compare to the least recently used engine. The order is updated at every
+compare, and engines that have not been used since reset come first. The
+engine's old context goes into the write-back buffer, which has four entries.
+The new context comes from the write-back buffer if the queue is there, and
+otherwise from the address table (``fakeram7_128x64``), which holds the current
+address in word q and the pointer in word 64 + q. A context taken from the
+write-back buffer leaves it, and its remaining table writes are cancelled,
+because the engine now holds the newer copy. The buffer therefore holds at most
+one context of a queue, and an old context never overwrites a newer one in the
+table (R3). An entry writes both its words in free table port cycles and is
+then freed.
 
-A queue that holds no engine takes a free engine, or else the least recently
-used one. The evicted context goes into a write-back buffer of four entries,
-which the engine compare also searches, and it is written to the address table
-(``fakeram7_128x64``) in free port cycles. The table holds two words per queue,
-the current address in word q and the pointer in word 64 + q. A newly bound
-queue takes its context from the write-back buffer if it is there and otherwise
-from the table. A context that goes back to an engine leaves the write-back
-buffer. The buffer thus holds at most one context of a queue, and an old
-context cannot overwrite a newer one in the table (R3).
+The table holds nothing useful for a queue until its first eviction. We keep 64
+flags in flip-flops, one per queue, set at the queue's first eviction and
+cleared by reset. A queue whose flag is clear binds with an empty context, and
+an empty context takes the first two buffers of its first read-ahead block.
+
+Packet starts are at least two cycles apart (see Table port use and short
+packets). A packet's compare therefore sees the binds of every packet ahead of
+it, and the engine that it has just touched is the most recently used one when
+the packet behind it may evict. The allocator model needs the bind to be
+decided where the engine is loaded (Protocol models, section Rules the pipeline
+needs, rule 2). Here the bind happens at the compare itself, so the rule holds.
+
+A packet decides three cycles after its first beat, and its engine advances in
+one cycle. The current address takes the pointer's buffer, and the pointer
+moves on by one buffer. When the pointer runs off its block it becomes unknown,
+and the next packet takes its buffer from the first read-ahead block, which
+pops the ring. An advance thus pops the ring at most once. Every packet takes
+its buffer and next hop from the engine as it stands after the advance of the
+packet ahead, never from a value selected earlier in the pipeline (rule 1 of
+the same section).
+
+Three effects of an advance or an append appear one cycle late: the pop at the
+ring head, the shift of the engine's read-ahead window, and the engines' view
+of an append. An engine never advances in two consecutive cycles, so no packet
+sees the old state. The engines refill their read-ahead with ring reads, lowest
+engine first, one request held at the rings at a time. Ring data comes back
+tagged with queue and slot, so a read that returns after a pop, or after its
+engine was given to another queue, lands in the right place or is ignored
+(rule 4). With two blocks read ahead, a burst of short packets that uses up a
+block with each packet still finds the next block ready (R4).
 
 A packet is accepted only when its own buffer and the next one are both known,
-because the next one goes into its link header (R7). A saved context names both
-unless its ring ran dry, so a newly bound queue normally needs nothing from its
-ring for its first packet. A block posted to an empty ring becomes known to the
-queue's engine only when its ring read returns, a few cycles after the post.
+because the next one goes into its link header (R7). At a bind the ring slots
+head and head + 1 are read at fixed cycles, so a queue's first packet after
+reset, or a queue whose saved pointer sits at a block end, finds its blocks
+without waiting for a refill (rule 3). A block posted to an empty ring reaches
+the engine a few cycles after the post, and a packet in that window can still
+be dropped. The interface specification, section Buffers and blocks, gives the
+delay after which a post or a return counts.
 
 A packet is dropped, with nothing written, when its length is 0 or over
 ``buffer_size - 64``, when ``rx_enable`` is 0, or when its queue cannot name
-both buffers. Its beats are still taken at full rate, since an ``rx_ready``
+both buffers. A dropped packet still binds an engine and uses table port cycles
+like any other. Its beats are still taken at full rate, since an ``rx_ready``
 that fell for one queue's lack of buffers would stop all 64.
 
 Receive pipeline
@@ -119,42 +168,49 @@ cycle n + 1, 218 ps after the clock edge (240 ps with the 10% derate).
      - work
      - macro access
    * - 0
-     - First beat, queue and length into the ``rx`` input register. The queue
-       number goes from the pins straight into the address table's address
-       register.
+     - First beat into the write builder's beat queue. Queue and length into
+       the stage registers, and the queue number from the pins straight into
+       the address table's address register.
      -
    * - 1
-     - Engine and write-back buffer compare.
-     - Table read of word q (current address), for all packets.
+     - Compare with the engines and the write-back buffer. A miss binds the
+       least recently used engine and pushes its context into the write-back
+       buffer. A write-back hit moves the context into the engine.
+     - Table read of word q, for every packet.
    * - 2
-     - Current address selected from the engine, the write-back buffer or the
-       table output, which feeds the select logic without a register.
-     - Table read of word 64 + q (pointer), only for an unbound queue whose
-       context is not in the write-back buffer.
+     - For a queue found in neither, the engine loads its current address
+       straight from the table output.
+     - Table read of word 64 + q, for such a queue. Ring read of the head
+       slot in macro q mod 4, for every miss.
    * - 3
-     - Engine load or advance, LRU update, eviction into the write-back
-       buffer, drop decision.
-     - A ring read is requested when the engine was just loaded or used up a
-       block.
+     - Engine advance, fed without a register by the table output (pointer)
+       and the ring output (head block). Accept or drop decision into the
+       write builder's packet queue.
+     - Ring read of slot head + 1, for a miss whose ring holds two blocks or
+       more.
    * - 4
-     - First write request header formed and split at ``max_payload``.
-     -
+     - First request header formed and split at ``max_payload``. The ring head
+       moves if the packet popped it.
+     - The head + 1 block reaches the engine's read-ahead.
    * - 5
      - Write lane output register, ``wr_valid`` high.
      -
-   * - 6
-     - Spare, for a pipeline register on a long wire.
-     -
    * - later
      - Remaining data beats, then the link header.
-     - Table write-backs (two per eviction), ring refills, ring writes for
-       posts and returns, all in free cycles.
+     - Table write-backs (two per eviction), read-ahead refills, appends, all
+       in free cycles.
 
 The controller samples the first request at the end of cycle 5. Counted from
 the edge that accepts the first beat to the edge that samples ``wr_valid``
-high, the latency is 5 cycles whether or not the queue holds an engine, or 6 if
-the spare register is used, against the limit of 7 (R2). This assumes an idle
+high, the latency is 5 cycles in every case: a bound queue, a queue bound from
+the table, one bound from the write-back buffer, and a packet that evicts
+another queue. The limit is 7 (R2), which leaves two cycles for pipeline
+registers on long wires if the routed design needs them. This assumes an idle
 write lane and no packet ahead.
+
+The table and ring outputs reach the engine registers in the same cycle. After
+the 240 ps derated clock-to-output and the 30 ps uncertainty, that path has
+941.2 - 240 - 30 = 671 ps for the select logic, the wire and the setup.
 
 Write requests and the link header
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -175,7 +231,8 @@ go to A, and packets 2 and 3 to B. The driver frees A early, A returns to the
 ring, and packet 4 goes to A's first buffer, where packet 0's header still
 carries the bit value that packet 4 will write. A driver that follows the chain
 from packet 3 would take that stale header as the header of packet 4. With the
-clear rule a stale header always reads 0.
+clear rule a stale header always reads 0. The ownership model finds the same
+fault when either clear is left out.
 
 Reclaim
 ^^^^^^^
@@ -183,40 +240,108 @@ Reclaim
 A free doorbell carries the queue, the block number and a count of 1 to 16
 buffers. The reclaim unit keeps an 8-bit counter per block in
 ``fakeram7_256x32``, four counters to a word, indexed by queue and block number
-(1,024 blocks). A free is a read-modify-write over three cycles, with a bypass
-so that back-to-back frees of one block add up. When a count reaches the number
-of buffers in a block (4096 / ``buffer_size``), the counter clears and the
-block goes back to the tail of its ring with its address and number. The unit
-keeps a written bit per counter word in flip-flops, and a word that has not
-been written since the last reset reads as zero.
+(1,024 blocks). A free is a read, an add and a write over three cycles. The
+unit takes one free every two cycles and never reads in a cycle that loads a
+write, so the only write that a read can miss is that of the free just before
+it. That write is taken from the memory's input registers when its word
+address matches. We compare the word and not the block, because a compare of
+the block alone loses the first of two back-to-back frees to two blocks of one
+word (rule 5 of Protocol models, section Rules the pipeline needs).
+
+When a count reaches the number of buffers in a block (4096 / ``buffer_size``),
+the counter clears and the block goes back to the tail of its ring with its
+address and number. The memory is not cleared after reset. Instead the unit
+keeps 256 valid flags, one per counter word, and a word whose flag is clear
+reads as zero.
 
 Table port use and short packets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The address table has one port. A packet on a bound queue uses one port cycle,
-the read in cycle 1, which is made before the compare result is known. A packet
-on an unbound queue uses four, the two reads and the two write-backs of the
-context it evicts. A packet of n data beats holds the write lane for n + 1
-cycles. With queues rotating (more active queues than engines, each packet a
-miss) full rate holds while n + 1 is at least 4. That covers packets of three
-data beats (129 bytes) or more (R11). Shorter packets on rotating queues run at
-one packet in 4 cycles, and ``rx_ready`` falls while the write-back buffer is
-full. The write-back buffer absorbs bursts but not the mean.
+the read of word q, which is made before the compare result is known. A packet
+that misses uses four, its two reads and the two write-backs of the context it
+evicts. With eight engines and traffic rotating over more than eight queues,
+every packet misses, dropped packets included.
 
-=======  =======  ===========  ====================  ==============  ===========
-length   data     lane cycles  cycles per packet,    Gb/s, rotating  Gb/s, bound
-(bytes)  beats n  n + 1        rotating
-=======  =======  ===========  ====================  ==============  ===========
-64       1        2            4                     136             272
-100      2        3            4                     212.5           283
-128      2        3            4                     272             363
-192      3        4            4                     408             408
-1,500    24       25           25                    510             510
-=======  =======  ===========  ====================  ==============  ===========
+``rx_ready`` is a register, decided a cycle ahead by these rules:
+
+* No packet start is accepted in the cycle after another, which keeps the table
+  port free for the first packet's pointer read. Starts are therefore at least
+  two cycles apart.
+* Where the next beat may start a packet, ``rx_ready`` is also low while the
+  write-back buffer is full or four decisions are pending (packets in cycles 1
+  to 3 and decisions waiting in the write builder).
+* The beat queue holds 8 beats. A beat that leaves for the write lane still
+  counts as held in its cycle, which keeps ``wr_ready`` out of ``rx_ready``, so
+  an accepted packet of n data beats takes n + 1 cycles at ``rx`` as on the
+  write lane. A dropped packet's beats count as gone at once, so dropped
+  packets move at one beat a cycle.
+
+With queues rotating, full rate needs n + 1 of at least 4, the port cycles of a
+miss. That covers packets of three data beats (129 bytes) or more (R11).
+Shorter packets on rotating queues run at one packet in 4 cycles. The
+write-back buffer absorbs bursts but not the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 16 16 16 16
+
+   * - length (bytes)
+     - data beats n
+     - cycles per packet, rotating
+     - Gb/s rotating, computed
+     - Gb/s rotating, measured
+     - cycles per packet, bound
+     - Gb/s bound, computed
+   * - 64
+     - 1
+     - 4
+     - 136
+     -
+     - 2
+     - 272
+   * - 100
+     - 2
+     - 4
+     - 212.5
+     - 217.6
+     - 3
+     - 283
+   * - 128
+     - 2
+     - 4
+     - 272
+     -
+     - 3
+     - 363
+   * - 129
+     - 3
+     - 4
+     - 274.1
+     - 274.2
+     - 4
+     - 274.1
+   * - 192
+     - 3
+     - 4
+     - 408
+     - 408.1
+     - 4
+     - 408
+   * - 1,500
+     - 24
+     - 25
+     - 510
+     - 510.1
+     - 25
+     - 510
 
 The rates are payload at 1.0625 GHz, length x 8 / cycles x 1.0625. For example,
 100-byte packets rotating over 64 queues move 800 bits in 4 cycles, half a beat
-a cycle.
+a cycle. The measured figures come from ``+test=rx_rotate``, which sends
+rounds of one size over all 64 queues and measures 128 packets, and for 1,500
+bytes from ``+test=workload``. The 100-byte figure lies 2.4% above four cycles
+a packet over that short window.
 
 Transmit operation
 ------------------
@@ -226,11 +351,11 @@ Doorbell queue
 
 A transmit doorbell names a batch of 1 to 16 descriptors at a 64-byte aligned
 host address. The fetcher queues doorbells in 16 entries of flip-flops (batch
-address 58 bits, count 5 bits). A doorbell is consumed when its batch read is
-issued, and TX_DOORBELLS_DONE counts it. The driver keeps at most 16 doorbells
-posted and not consumed, and reads TX_DOORBELLS_DONE to learn how many more it
-may send. A 17th is dropped at once with STATUS bit 2, and ``db_ready`` does
-not fall for it (R15).
+address 58 bits, count 5 bits). A doorbell is consumed when the last part of
+its batch read is issued, and TX_DOORBELLS_DONE counts it. The driver keeps at
+most 16 doorbells posted and not consumed, and reads TX_DOORBELLS_DONE to learn
+how many more it may send. A 17th is dropped at once with STATUS bit 2, and
+``db_ready`` does not fall for it (R15).
 
 The limit is there to avoid a deadlock on the link. Doorbells are posted
 writes, and completions may not pass posted writes. If ``db_ready`` waited for
@@ -238,23 +363,33 @@ space in a full queue, the queue would wait for a batch read, the read for a
 free tag, and the tag for a completion that sits on the link behind the stalled
 doorbells.
 
+A doorbell accepted at ``db`` in cycle 0 gives its batch read on ``rd_valid``
+in cycle 5 when nothing waits ahead of it. With ``tx_enable`` at 0 the request
+arbiter issues no reads, so doorbells stay queued. Descriptors already in the
+store can still take sequence numbers and credits, and their packet reads then
+wait at the arbiter.
+
 Batch reads and the descriptor store
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 One read fetches a whole batch of up to 256 bytes, since a descriptor is 128
-bits. A batch reserves its slots in the descriptor store (``fakeram7_64x256``,
-128 descriptor slots, two to a word) when its read is issued, and it is issued
-only when its slots and a tag are free. Batch completions arrive in 64-byte
-beats of four descriptors, and each beat takes two store write cycles. They
-pass through a two-beat staging buffer so that a batch does not hold up the
-completion stream, and the packet reader's store reads take the cycles left
-over (R5). A filled bit per slot tells the packet reader which descriptors have
-arrived, since parts of different batches can complete out of order.
-``cpl_ready`` falls only while the staging buffer is full or ``tx`` cannot take
-a beat.
+bits. The descriptor store (``fakeram7_64x256``) is a circular buffer of 64
+words with two descriptors each. The batch reader copies the head doorbell,
+measures and plans its read in the next two cycles, and then waits until the
+store has at least eight words free, the room of a full batch. It reserves the
+batch's words and issues the read in parts, each with a free tag. Batch
+completions arrive in 64-byte beats of four descriptors, and each beat takes
+two store write cycles. They pass through a staging queue of four words (two
+beats), which writes one word a cycle, so a batch does not hold up the
+completion stream. The packet reader's word reads take the cycles in which the
+staging queue is empty (R5). Flags per word tell the packet reader whether the
+word is filled, holds one descriptor only, or was lost to a completion error,
+since parts of different batches can complete out of order. ``cpl_ready``
+falls only while the staging queue is full or ``tx`` cannot take a beat.
 
 A descriptor of length 0 or over 4096 is skipped with STATUS bit 5 and takes no
-sequence number.
+sequence number. Descriptors lost to an error completion of their batch read
+are skipped in the same way, with STATUS bit 0.
 
 Reads, tags and splitting
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -264,9 +399,10 @@ A read, batch or packet, is split at each address that is a multiple of
 than 4 KB, no part crosses a 4 KB boundary or exceeds the read size (R16). Each
 part takes one of 128 tags until its final completion. Free tags are
 flip-flops. The tag table (``fakeregfile_128x64``, written at issue and read at
-completion) records whether a part returns descriptors, with their store slot,
+completion) records whether a part returns descriptors, with their store word,
 or packet data, with the sequence number and the part's byte offset in the
-packet. Batch reads go ahead of packet reads when both are waiting.
+packet. The request arbiter sends batch parts ahead of packet parts when both
+are waiting, through an output register and one skid entry.
 
 ==================================  ==========  ======================================
 read                                max_read    parts, as address (bytes)
@@ -281,32 +417,33 @@ read                                max_read    parts, as address (bytes)
 Sequence numbers and packet slots
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Packets take 8-bit sequence numbers in descriptor order. A packet is started
-only with a credit from the packet buffer (``tx_credit`` pulses, counted from 0
-to 255) and with fewer than 64 packets in flight. A slot table of 64 entries,
-indexed by the low six bits of the sequence number, holds each packet's count
-of parts outstanding, a flag that all its parts are issued and an error flag. A
-slot is free again once all parts have ended and the packet's last beat has
-left on ``tx``.
+Packets take 8-bit sequence numbers in descriptor order, from 0 after a host
+reset. A packet is started only with a credit from the packet buffer
+(``tx_credit`` pulses, counted from 0 to 255) and with fewer than 64 packets in
+flight. A slot table of 64 entries, indexed by the low six bits of the sequence
+number, holds each packet's count of parts outstanding, a flag that all its
+parts are issued and an error flag. A slot is free again once the packet's last
+beat, or its abort beat, has been accepted on ``tx``.
 
 Completions and aborts
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The completion parser takes each beat into its input register. On the first
-beat of a completion the tag goes from the pins straight into the tag table's
-read address register, as the queue number does on the receive side. The table
-answers two cycles later while the beat waits one stage, and the beat then goes
-to the staging buffer or to the ``tx`` output register. Each packet beat leaves
+The completion parser has three stages that stall together: the input
+register, the tag table read and the route stage. On the first beat of a
+completion the tag goes from the pins straight into the tag table's read
+address register, as the queue number does on the receive side. A completion
+beat accepted in cycle 0 leaves on ``tx`` in cycle 3. Each packet beat leaves
 with its sequence number, its byte offset in the packet and its byte count.
 ``tx_last`` is set on the beat that ends the last outstanding part once the
 all-issued flag is set. A packet read in three parts is complete only when all
 three have arrived.
 
-A completion with an error status frees its tag and sets STATUS bit 0. The
-packet's later beats are dropped, and once all its parts have ended one beat
-with ``tx_last`` and ``tx_abort`` (``tx_bytes`` 0) closes it. The packet buffer
-then drops the packet and returns its slot (R6). A completion whose tag has no
-read outstanding is taken and dropped with STATUS bit 1.
+A completion with an error status ends its request whatever its final bit says.
+It frees its tag and sets STATUS bit 0. The packet's later beats are dropped,
+and once all its parts have ended one beat with ``tx_last`` and ``tx_abort``
+(``tx_bytes`` 0) closes it. The packet buffer then drops the packet and returns
+its slot (R6). A completion whose tag has no read outstanding is taken and
+dropped with STATUS bit 1.
 
 Source of the scheme
 --------------------
@@ -331,7 +468,7 @@ descriptor or packet data. We differ in these places:
      - this design
    * - allocation contexts
      - one allocation module per thread, all active at once
-     - 16 engines shared over 64 queues, with contexts saved in the address
+     - 8 engines shared over 64 queues, with contexts saved in the address
        table and a write-back buffer
    * - block supply
      - a block FIFO per thread
@@ -361,32 +498,45 @@ Each stream moves 512 bits a cycle, 544 Gb/s at 1.0625 GHz, against the link's
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 28 34 22 16
 
    * - stream
      - cycles per 1,500-byte packet
-     - payload
+     - payload, computed
+     - measured
    * - receive, write lane
      - 24 data beats + 1 link header beat = 25
      - 12,000 / 25 x 1.0625 = 510 Gb/s
+     - 510.1 Gb/s
    * - transmit, completions
      - 24 data beats + 1/4 descriptor beat = 24.25
      - 12,000 / 24.25 x 1.0625 = 525.8 Gb/s
+     -
    * - transmit, with two staging stalls a batch of 16
      - (16 x 24.25 + 2) / 16 = 24.375
      - 523 Gb/s
+     - 520.4 Gb/s
 
-The transmit figures assume packets at 64-byte aligned addresses. Because the
-controller splits completions at 64-byte boundaries and each completion starts
-a new beat, an unaligned packet can take one more beat per completion. The
-read lane carries three requests per packet at ``max_read`` 512 B, about 12% of
-its cycles. At the slow rate the cycle counts stand and the rates halve.
+The measured figures are those of ``+test=workload``. The transmit figures
+assume packets at 64-byte aligned addresses. Because the controller splits
+completions at 64-byte boundaries and each completion starts a new beat, an
+unaligned packet can take one more beat per completion. The read lane carries
+three requests per packet at ``max_read`` 512 B, about 12% of its cycles. At
+the slow rate the cycle counts stand and the rates halve.
 
 To keep 504 Gb/s (63 GB/s) flowing, the reads in flight must cover the read
 latency of the controller and host memory, which this block does not set. At
 ``max_read`` 512 B the 128 tags cover 64 KB, about 1.0 us at 63 GB/s, and the
-64 packet slots cover 96 KB of 1,500-byte packets. At ``max_read`` 128 B the
-tags cover only 16 KB, about 260 ns.
+64 packet slots cover 96 KB of 1,500-byte packets. A simulation of the
+transmit unit alone, with 300 to 500 cycles of host read latency, reached 516
+to 525 Gb/s with ``max_read`` of 256 B or more. Two limits of the design
+remain:
+
+* At ``max_read`` 128 B the 128 tags hold only 128 x 128 B = 16 KB in flight,
+  and transmit reaches only about 314 Gb/s at that latency.
+* The descriptor store delivers about 0.4 descriptors a cycle. At 0.4 x 160 B
+  = 64 B a cycle that is one beat a cycle, so packets shorter than about 160
+  bytes cannot reach full rate.
 
 Port budgets are input and output delays outside the block, counted from the
 mean clock arrival at the registers, with minimum delays of 0. Inputs are
@@ -404,8 +554,8 @@ ports                    budget             fast               slow      left in
 =======================  =================  =================  ========  ==============================
 
 A typical long port path is the queue number from the ``rx`` pins on the south
-edge to the address table's address register in the middle band, about 40 um of
-wire in 535 ps less the register's setup and clock-to-output.
+edge to the address table's address register in the middle band, in 535 ps
+less the register's setup and clock-to-output.
 
 Clocks, modes and resets
 ------------------------
@@ -429,17 +579,21 @@ clock                  source                        period            use
 The host_clk mux
 ^^^^^^^^^^^^^^^^
 
-Each input clock passes a clock gate whose enable comes from a select
-synchronizer on that clock, and an OR joins the two gated clocks. A clock's
-enable rises only after the other clock's enable is seen low through a
-synchronizer, and the two gated clocks cannot be on together. The gate's latch
-is open only while its clock is low. An enable therefore changes between
-pulses, and each gated clock passes whole high phases. As a result, a high
-phase at the mux output is a full high phase of ``clk_g5`` (470.6 ps) or ``clk_g4``
-(941.2 ps), and a low phase inside a run is a full low phase. At a switch the
-output stays low from the old clock's last falling edge through the handshake
-to the new clock's first rising edge, which is longer than a period. The
-shortest phase is half a ``clk_g5`` period, 470.588 ps.
+Each input clock has its own side of the mux, clocked by that input. A side
+drives a kit clock gate (ICG) from an enable flip-flop, and an OR joins the two
+gated clocks. The two sides pass a single token between them by toggles, each
+synchronized into the receiving side's clock, and a side may open its gate only
+while it holds the token. A side that holds the token but is no longer selected
+by ``rate_sel`` closes its gate first and passes the token one cycle later.
+
+The ICG latch is open while its clock is low, so an enable set at a rising edge
+acts from the next rising edge, and every pulse at the output is a whole high
+phase of its source. Inside a run every low phase is a whole low phase too. At
+a switch the old side's last pulse ends within half its period of the token
+being passed, and the new side needs two synchronizer edges and an enable edge
+before its first pulse. The output stays low for more than 3 T(new) - T(old) /
+2, which is 1.88 ns into ``clk_g5`` and 5.2 ns into ``clk_g4``. The shortest
+phase is therefore that of ``clk_g5`` itself, 470.588 ps.
 
 The limit is 470 ps, which leaves 0.6 ps for duty-cycle distortion from the PLL
 and the tree (R14). We have no fix for that and note it here. The rate-switch
@@ -447,9 +601,16 @@ run measures the logic with ideal clocks, and sign-off's pulse-width slack
 covers the built tree. ``rate_sel`` is asynchronous and may change at any time,
 also under full traffic.
 
-``clk_rst_n`` first puts the host domain in reset and then clears both enables
-at their clocks' falling edges, so ``host_clk`` stops after a full phase (R8).
-After release the mux starts on the clock that ``rate_sel`` selects.
+``clk_rst_n`` reaches each side through its own synchronizer. The side drops
+its clock-ok flag at once, which puts the host domain in reset, and closes its
+gate 48 cycles of ``clk_g5`` or 24 cycles of ``clk_g4`` later, 45 ns on either
+side. That is long enough for a rate switch in progress to finish and for the
+host domain to enter reset on the new clock, and the two delays are equal so
+that both sides stop and restart together. The token is cleared at the stop,
+which is safe only while both sides are stopped at once, so ``clk_rst_n`` must
+stay low for 16 ``clk_g4`` cycles (30 ns) or more. After release the mux starts
+on the clock that ``rate_sel`` selects, and the clock-ok flag rises once that
+gate has run for 8 cycles (R8).
 
 Test muxes and forwarded clocks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -465,34 +626,42 @@ Modes
 ^^^^^
 
 =======  ======================  ==========================================  =============================
-mode     ``host_clk``            other input clock                           held pins
+mode     ``host_clk``            other clocks                                held pins
 =======  ======================  ==========================================  =============================
 fast     from ``clk_g5``         ``clk_g4`` stopped at the mux by clock      ``test_mode`` 0
                                  sense
 slow     from ``clk_g4``         ``clk_g5`` stopped at the mux by clock      ``test_mode`` 0
                                  sense
-shift    ``scan_clk``            neither is defined                          ``test_mode`` 1, ``scan_en`` 1
+shift    ``scan_clk``            ``clk_g5`` and ``clk_g4`` still defined,    ``test_mode`` 1, ``scan_en`` 1
+                                 for the rate-mux registers alone
 =======  ======================  ==========================================  =============================
 
 In fast and slow both input clocks are defined, and the unused one is stopped
 at the mux by a clock sense rather than by case analysis on the synchronizer
-outputs. Both select synchronizers and both gating paths therefore stay timed
-in both modes, and no path is closed by one mode alone. ``test_mode`` is held
-at 0 in both because the test muxes only serve scan.
+outputs. Both sides of the mux therefore stay timed in both modes, and no path
+is closed by one mode alone. ``test_mode`` is held at 0 in both because the
+test muxes only serve scan.
+
+In shift the rate-mux registers keep running on ``clk_g5`` and ``clk_g4`` and
+never see ``scan_clk``, so shift still defines those two clocks. They stay off
+the scan chains, together with the synchronizer stages, which must feed only
+their next stage. That leaves 126 flip-flops unscanned, and the other 15,431
+are scan flip-flops on 16 chains. ``scan_en`` also opens every clock gate.
 
 Clock tree
 ^^^^^^^^^^
 
 The tree starts at the mux beside the clock pins in the middle of the west
-edge. An untapped trunk runs to the middle of the strip, 156 um on the first
-floorplan. From there the fishbone splits in two at each level, east and west
-three times and then north and south, which puts 16 taps at the centres of 39
-by 39 um regions. Each tap is 156 + 78 + 39 + 19.5 + 19.5 = 312 um of wire from
-the mux. The fishbone runs on M6 and M7 at double width and spacing, and local
-trees built by CTS hang from the taps. A spine tapped along its length from the
-west end would clock the east end about 100 ps after the west end, over the
-skew target, and would put port registers at both ends outside the sign-off
-window (R10).
+edge. An untapped trunk runs to the middle of the strip, 165.6 um on the core
+of 331.236 by 82.89 um. From there the fishbone splits in two at each level,
+east and west three times and then north and south, which puts 16 taps at the
+centres of regions of 41.4 by 41.4 um. Each tap is 165.6 + 82.8 + 41.4 + 20.7 +
+20.7 = 331.2 um of wire from the mux. The fishbone runs on M6 and M7 at double
+width and spacing, and local trees built by CTS hang from the taps. A spine
+tapped along its length from the west end would clock the east end about 100
+ps after the west end, over the skew target, and would put port registers at
+both ends outside the sign-off window (R10). The tree is not built yet, so the
+figures below are the budget.
 
 ======================  ============================================  ==========
 part                    cells                                         insertion
@@ -517,14 +686,17 @@ Crossings
 =================================  ===========================  ================================================
 from                               to                           scheme
 =================================  ===========================  ================================================
-``rate_sel``                       ``clk_g5``, ``clk_g4``       two-flop synchronizer on each clock
-enable of ``clk_g5``               ``clk_g4``                   two-flop synchronizer, and the reverse
+``rate_sel``                       ``clk_g5``, ``clk_g4``       two-flop synchronizer on each side of the mux
+token toggle of the ``clk_g5``     ``clk_g4``                   two-flop synchronizer, and the reverse
+side
+clock-ok flag of each mux side     ``host_clk``                 two-flop synchronizer
 register request                   ``host_clk``                 request toggle through a synchronizer, with
 (``cfg_clk``)                                                   address and data held until acknowledged
 register answer (``host_clk``)     ``cfg_clk``                  acknowledge toggle through a synchronizer, with
                                                                 read data held
 each reset pin                     its domain                   two-flop synchronizer
-host reset, cfg reset              the other domain             two-flop synchronizer
+host reset, cfg reset              the other domain             reset bridge with two-flop synchronizers both
+                                                                ways
 =================================  ===========================  ================================================
 
 Resets
@@ -534,14 +706,23 @@ Each reset enters its domain through a synchronizer, and only that synchronizer
 sees the raw pin. Everything else resets synchronously at one clock edge, on
 assertion and on release, because ASAP7 has no scan flip-flop with an
 asynchronous reset and because an asynchronous clear of a running enable would
-cut a clock phase (R8). In the host domain the synchronized reset first raises
-``host_hold``, which drops all readies and valids at the ports, and clears the
-datapath one cycle later. On release the datapath leaves reset first and
-``host_hold`` falls one cycle later. No port therefore accepts a transfer while
-the logic behind it is in reset. Each reset also passes into the other domain,
-and both handshake toggles and their synchronizers reset when either side does.
-The pair then always starts equal (R9). In ``test_mode`` the synchronizers are
-bypassed so that scan controls the resets.
+cut a clock phase (R8). The host reset comes from ``host_rst_n`` or from the
+clock-ok flags of the mux. In the host domain it first raises ``host_hold``,
+which holds every ready and valid at the ports low, and ``host_rst`` follows a
+cycle later and clears the datapath. On release ``host_rst`` falls first and
+``host_hold`` a cycle later. No port therefore accepts a transfer while the
+logic behind it is in reset. The two synchronizer stages and the hold register
+give the 2 to 3 cycles from a pin's fall to the outputs' fall, and the 3 to 4
+cycles from its rise to theirs, that the interface specification states in
+section Reset behaviour. In ``test_mode`` the synchronizers are bypassed so
+that scan controls the resets.
+
+The ``cfg_clk`` to ``host_clk`` crossing is a toggle handshake with held data.
+Each side's reset reaches the other through a reset bridge. A side that is
+reset keeps its end of the handshake in reset until the other side has seen the
+reset, cleared its own end and seen the reset end. Both toggles and their
+synchronizers clear while either side is in reset, so the pair always starts
+equal (R9).
 
 .. list-table::
    :header-rows: 1
@@ -551,163 +732,91 @@ bypassed so that scan controls the resets.
      - effect inside the block
    * - ``host_rst_n``
      - The host domain clears its engines, write-back buffer, ring pointers,
-       saved-context bits, tags, slots, doorbell queue, credits, counters and
-       registers. ``host_clk`` keeps running, so both neighbors can reset with
-       the block. The register port stays up and answers host-register
+       table and counter flags, tags, slots, doorbell queue, credits, counters
+       and registers. ``host_clk`` keeps running, so both neighbors can reset
+       with the block. The register port stays up and answers host-register
        accesses at once, a read with 0 and a write by dropping it with
        PORT_STATUS bit 0.
    * - ``cfg_rst_n``
-     - Only the register port and the handshake toggles reset. An access in
-       progress is lost without an acknowledge, and traffic goes on.
+     - The register port and both ends of the handshake reset, and the cfg
+       end stays in reset until the host end is clear. An access in progress
+       is lost without an acknowledge, and traffic goes on.
    * - ``clk_rst_n``
-     - The host domain enters reset, then ``host_clk`` stops after a full
-       phase. After release it starts on the clock that ``rate_sel`` selects
-       and the host domain leaves reset a few cycles later. The register port
-       answers as under ``host_rst_n`` meanwhile.
+     - The host domain enters reset, then ``host_clk`` stops about 45 ns after
+       the pin fell. After release it starts on the clock that ``rate_sel``
+       selects and the host domain leaves reset a few cycles later. The
+       register port answers as under ``host_rst_n`` meanwhile.
 
 The SRAMs keep their contents through a reset, and no memory word is trusted
 until it has been written since. Ring words are read only between head and
-tail, and table words only for queues whose saved-context bit (a flip-flop per
-queue) is set. A counter word counts only once its written bit is set, a tag
-word only while its tag is outstanding, and a descriptor word only while
-its filled bit is set. The port-level outcome of each reset, and the rule for
-the first cycle after one, are in the interface specification, section Reset
-behaviour.
+tail, and table words only for queues whose flag is set. A counter word counts
+only once its valid flag is set, a tag word only while its tag is outstanding,
+and a descriptor word only while its filled flag is set. The port-level outcome
+of each reset, and the rule for the first cycle after one, are in the interface
+specification, section Reset behaviour.
 
 Size and outline
 ----------------
 
-Flip-flops
-^^^^^^^^^^
+Flip-flops and cells
+^^^^^^^^^^^^^^^^^^^^
 
-The counts below are estimates from register inventories. The first full
-synthesis will replace them with its flip-flop and cell counts per unit. Bits
-that are constant at the ports, such as the zero fields of the request headers
-and the low address bits of 64-byte aligned writes, are left out.
+The counts below come from the synthesized netlist of run ``base`` (8 engines).
+Beside them stands the plan's register inventory, taken down from 16 engines
+to 8 at 237 flip-flops an engine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 62 18
+   :widths: 18 46 18 18
 
-   * - unit
-     - registers
+   * - instance
+     - units
      - flip-flops
-   * - receive allocator
-     - 16 engines x 237 (queue 6, current address 56, pointer 56, two
-       read-ahead blocks 2 x 56, valid and LRU age 7)
-     - 3,792
-   * -
-     - write-back buffer, 4 x 119 (queue, both addresses, valid)
-     - 476
-   * -
-     - ring head, tail and state, 64 x 10
-     - 640
-   * -
-     - saved-context bits, 64
-     - 64
-   * -
-     - macro input registers, four rings 4 x 66, table 66, counters 42
-     - 372
-   * -
-     - pipeline control in cycles 1 to 3, about 160 a stage
-     - 480
-   * -
-     - reclaim read-modify-write 3 x 67, block return 62, written bits for
-       the 256 counter words
-     - 519
-   * -
-     - **receive allocator**
-     - **6,343**
-   * - write builder
-     - ``rx`` input register and one skid entry, 2 x 539
-     - 1,078
-   * -
-     - data held in cycles 1 to 4, 4 x 520
-     - 2,080
-   * -
-     - write lane output register (512 data, 71 header, 9 control)
-     - 592
-   * -
-     - request address, remaining length, link header fields
-     - 146
-   * -
-     - **write builder**
-     - **3,896**
-   * - transmit fetcher
-     - doorbell queue 16 x 63, and its pointers
-     - 1,018
-   * -
-     - staging buffer, 2 x 520
-     - 1,040
-   * -
-     - descriptor store input register 264, filled bits 128, selected
-       descriptor 77, pointers 24
-     - 493
-   * -
-     - read splitter
-     - 110
-   * -
-     - free tags 128, tag table input registers 44
-     - 172
-   * -
-     - slot table, 64 x 9
-     - 576
-   * -
-     - credit, sequence and in-flight counters
-     - 40
-   * -
-     - **transmit fetcher**
-     - **3,449**
-   * - completion parser
-     - input register and one skid entry 2 x 544, wait stage 520, ``tx``
-       output register 542, completion state 50
-     - 2,200
-   * - request arbiter
-     - read lane output register and arbitration
-     - 90
-   * - doorbell decode
-     - input register and one skid entry 2 x 88, three dispatch registers 195
-     - 371
-   * - register port
-     - six 32-bit counters 192, CONTROL and STATUS 15, cfg side 82, host
-       side 36
+     - inventory
+   * - ``u_rx``
+     - receive allocator, write builder
+     - 8,000
+     - 8,343
+   * - ``u_tx``
+     - transmit fetcher, completion parser, request arbiter
+     - 6,908
+     - 5,739
+   * - ``u_regs``
+     - host registers
+     - 239
      - 325
-   * - clock and reset
-     - synchronizers and enables
-     - 30
-   * - **all**
+   * - ``u_cfg_port``
+     - register port
+     - 122
      -
-     - **16,704**
+   * - ``u_doorbell``
+     - doorbell decode
+     - 154
+     - 371
+   * - ``u_clocks``
+     - clock and reset
+     - 116
+     - 30
+   * - top
+     - stream hold
+     - 18
+     - 0
+   * - all
+     -
+     - **15,557**
+     - **14,808**
 
-The skid entries let each ready leave the block from a flip-flop while the
-neighbor's ready stops the pipeline a cycle later.
+The clock unit is larger than planned because the mux's stop delays are shift
+registers (48 and 24 stages). Of the 15,557 flip-flops, 15,431 become scan
+flip-flops and 126 stay off the chains (see Modes).
 
-Cells
-^^^^^
-
-We take the logic cells of a unit as a multiple of its flip-flops, larger for
-the allocator, which compares, selects and ages across 16 engines, and smaller
-for the write builder and the completion parser, which mostly hold data behind
-clock gates.
-
-=================================  ===========  =====================  ======
-unit                               flip-flops   logic per flip-flop    cells
-=================================  ===========  =====================  ======
-receive allocator                  6,343        2.5                    22,200
-write builder                      3,896        0.8                    7,010
-transmit fetcher                   3,449        1.5                    8,620
-completion parser                  2,200        1.0                    4,400
-request arbiter                    90           1.5                    230
-doorbell decode                    371          1.0                    740
-register port                      325          2.0                    980
-clock and reset                    30           1.0                    60
-synthesized                        16,704                              44,240
-tree, hold and repair buffers                                          5,000
-placed and routed                                                      49,240
-=================================  ===========  =====================  ======
-
-The buffer count is a guess of the same kind. Most of it is hold buffers at the
-SRAM inputs and on the scan paths.
+Synthesis gave 68,620 cells, with 301 inferred clock gates beside the two gates
+of the rate mux. The scan step removes the 4 inferred gates whose enable is
+constant and ties the other 297 to ``scan_en``. The placed design of the same
+run has 72,671 instances, 3,004 of them tap cells. The cell count is well above
+the estimate of about 50,000 instances, while the cell area (9,182 um2, below)
+is within 2% of the plan's 9,017 um2, so most of the extra cells are small
+ones. Clock tree, hold and repair buffers are still to come.
 
 Macros
 ^^^^^^
@@ -734,29 +843,32 @@ orientation. The kit ships no model for ``fakeram7_128x64`` and
 Area and outline
 ^^^^^^^^^^^^^^^^
 
-All flip-flops become scan flip-flops (``SDFHx1``, 0.3645 um2). Other cells are
-taken at 0.09 um2, between a NAND2 (0.058) and an AO22 (0.131).
+The outline is set from the synthesized area with scan flip-flops at the
+specification's starting utilization of 53%.
 
-====================  ==========================================  ============
-item                  arithmetic                                  value
-====================  ==========================================  ============
-flip-flops            16,704 x 0.3645                             6,089 um2
-other cells           (49,240 - 16,704) x 0.09                    2,928 um2
-cells                 6,089 + 2,928                               9,017 um2
-macros                table above                                 5,358 um2
-core at 53%           (9,017 + 5,358) / 0.53                      27,123 um2
-4:1 strip             width 2 x sqrt(27,123), height a quarter    329 x 82 um
-====================  ==========================================  ============
+==============================  ==========================================  ===================
+item                            arithmetic                                  value
+==============================  ==========================================  ===================
+cells and macros                synthesized, scan flip-flops                14,540 um2
+cells                           14,540 - 5,358                              9,182 um2
+core at 53%                     14,540 / 0.53                               27,434 um2
+4:1 strip                       width 2 x sqrt(27,434), height a quarter    331.3 x 82.8 um
+core on the grid                307 rows of 0.27 um, 6,134 sites of         331.236 x 82.89 um
+                                0.054 um
+starting utilization            14,540 / (331.236 x 82.89) = 14,540 /       52.96%
+                                27,456
+die                             core and 2.16 um (8 rows) on each side      335.556 x 87.21 um
+==============================  ==========================================  ===================
 
-The first floorplan is 312 by 78 um (24,336 um2). With these estimates it
-starts at (9,017 + 5,358) / 24,336 = 59%, above the 53% target. The outline is
-set at RTL freeze in the same way from the synthesized cell area, and by this
-estimate it will be about 329 by 82 um. The die adds a margin around the core
-for the pins.
+The first floorplan of 312 by 78 um (24,336 um2) would start at 14,540 /
+24,336 = 59.7%, and the floorplan check failed on it (run record "Trial
+placement at full size").
 
-The 60/40 split between receive and transmit follows the same figures. The
-receive side holds 5,440 um2 of cells and 3,521 um2 of macros, 62% of the
-14,375 um2 total, and the transmit side with the small units holds the rest.
+The plan split the strip 60/40 between receive and transmit from the
+inventory, with 62% of the area on the receive side. The receive side holds
+3,521 um2 of the macros. The measured flip-flops (8,000 receive, 6,908
+transmit) put more logic on the transmit side than planned, and the cell area
+per side is still to be measured on the placed design.
 
 Pins
 ^^^^
@@ -777,88 +889,95 @@ track in five on M5 and one in four on M7, which leaves most tracks free where
 the buses turn into the core. The power straps on those layers take about 7% of
 the M5 length and 12% of the M7 length.
 
-=====  ==========  ================  ================  ==================  =============
-layer  direction   track pitch (um)  tracks in 312 um  pin step            pins per um
-=====  ==========  ================  ================  ==================  =============
-M5     vertical    0.048             6,500             5 tracks, 0.240 um  4.17
-M7     vertical    0.064             4,875             4 tracks, 0.256 um  3.91
-both                                                                       8.07, or 7.3
-                                                                           beside straps
-=====  ==========  ================  ================  ==================  =============
+=====  ==========  ================  ==================  ==================  =============
+layer  direction   track pitch (um)  tracks in 335.6 um  pin step            pins per um
+=====  ==========  ================  ==================  ==================  =============
+M5     vertical    0.048             6,990               5 tracks, 0.240 um  4.17
+M7     vertical    0.064             5,243               4 tracks, 0.256 um  3.91
+both                                                                         8.07, or 7.3
+                                                                             beside straps
+=====  ==========  ================  ==================  ==================  =============
 
-Each bus has its own zone. Positions are in um from the west end of the edge on
-the first floorplan, and they scale with the edge when the outline is set. The
-6 um at each corner stay free.
+Each bus has its own zone. On the north edge the zones fill the edge in
+proportion to their pins. On the south edge ``rx_`` takes the west 59.5% and
+``tx_`` the east 39.5%, each under its own side of the strip, with the
+forwarded clock between them. Positions are in um from the west end of the
+335.556 um edge.
 
-=====  ======================  =====  ============  ===========  =================
-edge   zone                    pins   position      pins per um  share of the slots
-=====  ======================  =====  ============  ===========  =================
-north  ``wr_``                 650    6 to 129      5.3          72%
-north  ``rd_``                 130    129 to 154    5.2          71%
-north  ``host_clk_north``      1      156
-north  ``db_``                 132    158 to 185    4.9          67%
-north  ``cpl_``                650    187 to 306    5.5          75%
-south  ``rx_``                 541    6 to 154      3.7          50%
-south  ``host_clk_south``      1      156
-south  ``tx_``                 544    158 to 306    3.7          50%
-=====  ======================  =====  ============  ===========  =================
+=====  ======================  =====  ==============  ===========  =================
+edge   zone                    pins   position        pins per um  share of the slots
+=====  ======================  =====  ==============  ===========  =================
+north  ``wr_``                 650    0 to 139.5      4.66         64%
+north  ``rd_``                 130    139.5 to 167.5  4.66         64%
+north  ``host_clk_north``      1      167.6
+north  ``db_``                 132    167.7 to 196.0  4.66         64%
+north  ``cpl_``                650    196.0 to 335.6  4.66         64%
+south  ``rx_``                 541    0 to 199.7      2.71         37%
+south  ``host_clk_south``      1      199.7 to 203.0
+south  ``tx_``                 544    203.0 to 335.6  4.10         56%
+=====  ======================  =====  ==============  ===========  =================
 
-The forwarded clocks leave at the middle of their edges, where each neighbor
-can feed its tree from the centre. West pins sit on M4 and M6, with ``cfg_``
-from 4 to 34 um above the south corner, the clocks, ``rate_sel`` and the resets
-from 36 to 42 um with ``clk_g5`` and ``clk_g4`` at the centre, and the scan
-pins and ``test_mode`` from 44 to 74 um.
+The north clock leaves at the middle of its edge and the south clock at the
+boundary between receive and transmit. West pins sit on M4 and M6 around the
+middle of the 87.21 um edge (43.6 um). The four clocks take 3 um at the middle,
+and ``rate_sel``, the resets and ``test_mode`` lie from 6 to 2 um below it.
+``cfg_`` runs from 4 um above the middle to 95% of the edge, and the scan pins
+from 5% of the edge to 8 um below the middle.
 
 Floorplan
 ---------
 
-The receive side takes the west 60% of the strip and the transmit side the east
-40%. Macros stay in a middle band, about 18 to 60 um up on the first floorplan,
-and the rows along the north and south edges hold the port registers. The
-512-bit paths cross the strip from south to north on the receive side and from
-north to south on the transmit side. The sketch is not to scale.
+The receive side takes the west 60% of the core and the transmit side the east
+40%. The SRAMs stand in pairs in the middle band, each pair back to back. The
+first macro of a pair keeps its pins on its west edge (R0) and the second is
+mirrored (MY), so both face outward into a channel. Each side spaces its pairs
+with equal channels before, between and after them, and every pair starts on a
+2.16 um grid, which is a whole number of rows and of M4 tracks. The channels
+hold the logic that uses the macro pins and carry the 512-bit crossings. The
+rows along the north and south edges hold the port registers. The sketch is not
+to scale.
 
 ::
 
-               receive, west 60%                       transmit, east 40%
-        +-----------------------------------------------+------------------------+
-  north | wr_ pins              | rd_ | clock | db_      | cpl_ pins              |
-        | write lane output registers                   | completion input, wait |
-        +------+------+-----------------+------+------+--+-----+-----------------+
-        | ring | ring | engines around  | ring | ring |  | tag | fetcher,        |
-  west  |  0   |  1   | the address     |  2   |  3   |C |table| staging buffer, |
-  pins  |      |      | table           |      |      |  |     | descriptor store|
-        +------+------+-----------------+------+------+--+-----+-----------------+
-        | rx input registers, data in cycles 1 to 4     | tx output registers    |
-  south | rx_ pins                      | clock | tx_ pins                         |
-        +-----------------------------------------------+------------------------+
-                                         C: reclaim counters
+                      receive, west 60%                              transmit, east 40%
+        +--------------------------------------------------------+----------------------------+
+  north | wr_ pins                          | rd_ | clock | db_  | cpl_ pins                  |
+        | write lane output registers                            | completion input           |
+        +----+------+------+----+------+------+----+-----+---+---+-----+-----+-------+-------+
+        |    | ring | ring |    | ring | ring |    |table| C |   |     | tag | desc. |       |
+  west  | ch |  0   |  1   | ch |  2   |  3   | ch |     |   |ch | ch  |table| store | ch    |
+  pins  |    |      |      |    |      |      |    |     |   |   |     |     |       |       |
+        +----+------+------+----+------+------+----+-----+---+---+-----+-----+-------+-------+
+        | rx input, beat queue, engines                          | tx output registers        |
+  south | rx_ pins                                       | clock | tx_ pins                   |
+        +--------------------------------------------------------+----------------------------+
+                                 C: reclaim counters, ch: channel
 
-==========================  ============================  ==============================
-macro                       place                          pin edge faces
-==========================  ============================  ==============================
-rings 0 and 1               west of the engine cluster    east, toward the engines
-address table               centre of the engine cluster  the engine compare and select
-rings 2 and 3               east of the engine cluster    west, toward the engines
-reclaim counters            beside ring 3                 the reclaim unit
-tag table                   west end of the transmit      east, toward the completion
-                            side, upper band              parser
-descriptor store            east end                      west, toward the fetcher
-==========================  ============================  ==============================
+========================  =============================  ======================================
+macros                    place, um from the west edge   pin edges face
+========================  =============================  ======================================
+rings 0 and 1             28.08 to 61.52                 west (ring 0) and east (ring 1)
+rings 2 and 3             88.56 to 122.00                west (ring 2) and east (ring 3)
+address table, reclaim    149.04 to 174.12               west (table) and east (counters)
+counters
+tag table, descriptor     246.24 to 287.85               west (tags), toward the completion
+store                                                    input, and east (store)
+========================  =============================  ======================================
 
-The engines cluster around the address table and the four rings to keep the
-compare and select paths in cycles 1 to 3 short. The completion path crosses
-the strip past the tag table and reaches the staging buffer and the descriptor
-store without a detour. Scripts place the macros and pins by query from these
-rules.
+The receive channels are 26.7 um wide and the transmit channels 45.4 um. The
+macros are centred on the core height, so the band runs from 19.4 um (the
+descriptor store) to 66.2 um, with the rings from 21.6 to 63.6 um. The engines
+and the other logic are not fenced, and timing-driven global placement puts
+them. The completion path crosses the strip past the tag table and reaches the
+staging queue and the descriptor store without a detour. Scripts place the
+macros and pins by query from these rules.
 
-The pin edge of each macro faces a channel at least 10 um wide, which holds the
-macro's input and output registers and the hold buffers at its inputs (the
-fakeram inputs need about 50 ps of hold at every corner). The 512-bit paths
-cross the band on M5 and M7, over the macros and through the channels. At half
-the tracks of M5 and M7 (20.8 and 15.6 per um), 512 wires need
-512 / (0.5 x 36.4) = 28 um of band width, against 187 um on the receive side
-and 125 um on the transmit side.
+Each channel also holds the macros' input and output registers and the hold
+buffers at their inputs (the fakeram inputs need about 50 ps of hold at every
+corner). The 512-bit paths cross the band on M5 and M7, over the macros and
+through the channels. At half the tracks of M5 and M7 (20.8 and 15.6 per um),
+512 wires need 512 / (0.5 x 36.4) = 28 um of band width, against 199 um on the
+receive side and 132 um on the transmit side.
 
 Power grid
 ----------
@@ -867,8 +986,8 @@ Power grid
 layer    use                                           direction   starting width and pitch
 =======  ============================================  ==========  ===========================
 M1, M2   cell rails along the rows                     horizontal  0.018 um, at each row edge
-M5       straps, and over each macro straps down to    vertical    0.12 um pairs every 5.4 um
-         its M4 supply pins
+M5       straps, and over each macro straps down to    vertical    0.12 um pairs every 5.4 um,
+         its M4 supply pins                                        every 2.16 um over macros
 M6       straps                                        horizontal  0.288 um every 5.4 um
 M7       straps, which are the block's supply pins     vertical    0.544 um pairs every 10.8 um
 =======  ============================================  ==========  ===========================
@@ -884,8 +1003,11 @@ Verification and sign-off
 -------------------------
 
 The self-checking testbench is written from this specification and the
-interface specification, against a transaction-level reference model. Its runs
-and the figures they must show:
+interface specification, against a transaction-level reference model. A
+driver model in the bench polls the header that each queue's chain names next,
+and in every run it fails on a header that shows before its packet's data or on
+a stale header in the next buffer. The bench has twelve runs, and all of them
+pass on the current RTL with the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -893,28 +1015,49 @@ and the figures they must show:
 
    * - run
      - case
-     - figure, limit and expected value
+     - figure, limit and measured value
    * - ``+test=workload``
      - 1,500-byte packets over all 64 queues and transmit at once, both
        neighbors always ready, 2 KB buffers, ``max_payload`` and ``max_read``
        512 B. Its activity gives the power.
-     - ``rx_gbps`` and ``tx_gbps`` at least 504, expected 510 and about 523
+     - ``rx_gbps`` and ``tx_gbps`` at least 504, measured 510.1 and 520.4
    * - ``+test=latency``
-     - one packet on an idle block, on a bound and on an unbound queue
-     - ``rx_latency_cycles`` at most 7, expected 5
+     - one packet on an idle block, on a queue never bound, a bound queue,
+       a 64-byte packet and an evicted queue
+     - ``rx_latency_cycles`` at most 7, measured 5 in all four
    * - ``+test=rate_switch``
      - ``host_clk`` switched both ways five times under full traffic
-     - ``host_clk_pulse_ps`` at least 470, expected 470 (at 1 ps resolution
+     - ``host_clk_pulse_ps`` at least 470, measured 470 (at 1 ps resolution
        the bench's ``clk_g5`` is 471 ps high and 470 ps low)
    * - ``+test=reset_host``, ``reset_cfg``, ``reset_clk``
      - each reset alone in mid-traffic, then an access on each port in the
-       first cycle after it ends
-     - no transfer accepted during reset, stated outcome after it
-   * - review-case runs
-     - the failing cases of the design review, and the meeting cases of the
-       interface specification
-     - ``rx_rotate_gbps`` as in the table of section Table port use and
-       short packets
+       first cycle after it ends, the shortest ``clk_rst_n`` pulse, and test
+       mode
+     - no transfer accepted during reset, stated outcome after it,
+       ``host_clk_stop_ns`` 47.6
+   * - ``+test=rx_drops``
+     - oversize packets, a ring that runs dry, ``rx_enable`` 0, a post to a
+       full ring, bad doorbells, dropped packets at full rate
+     - counters and STATUS as the interface specification states
+   * - ``+test=rx_chain``
+     - 64-byte packets over 9 to 16 queues with 8 engines, back-to-back
+       frees, a post and a return meeting, blocks over several passes, bursts
+       on 2 KB buffers
+     - every chain followed, no drop
+   * - ``+test=rx_rotate``
+     - 192, 129 and 100-byte packets rotating over 64 queues, every ring run
+       dry, every ring full
+     - ``rx_rotate_gbps`` 408.1, 274.2 and 217.6, against the table of
+       section Table port use and short packets
+   * - ``+test=tx_cases``
+     - 17 doorbells, a blocked read lane, completions with no read
+       outstanding, splits, bad descriptors, error completions, back-to-back
+       batches, 64 packets in flight
+     - ``tx_max_in_flight`` 64
+   * - ``+test=random``, seeds 1 and 2
+     - mixed traffic with backpressure on every port, error completions and
+       oversize packets, seed 2 at the slow rate
+     - no mismatch with the reference model
 
 Sign-off is the installed ``signoff`` command, run as ``signoff run
 signoff/pdma.toml`` from the project's root. The configuration includes the
@@ -939,8 +1082,10 @@ floorplan check                                utilization, keep-outs, pin sides
 
 ``make model`` runs two Murphi models outside CI, one of the buffer ownership
 protocol and one of the allocator pipeline. Their findings and the choices they
-forced are written up with the models. The block is flat and needs no timing
-across a hierarchy.
+forced are written up in the document Protocol models, and the rules that the
+RTL follows from them are stated above where they apply. That document also
+gives each counterexample as a sequence for the bench. The block is flat and
+needs no timing across a hierarchy.
 
 CI runs ``signoff run signoff/pdma.toml --only lock,design,bench`` on every
 landing, with mutants from the first landing whose bench passes and coverage
@@ -957,9 +1102,10 @@ Estimates
 
 The fakeram views are typical-only, and the figures that rest on them are
 estimates. That covers the 218 ps clock-to-output (240 ps derated) behind the
-table output path in cycle 2 and the tag lookup, the macro setup and hold
-margins, and the 3 mW per SRAM in the IR budget. Sign-off times the macros from
-their one view with a 10% derate. The flip-flop and cell counts, the outline,
-the pin zones and the receive and transmit shares are estimates from the
-inventory. The first full synthesis replaces the counts, and the outline is
-fixed from the synthesized cell area at RTL freeze.
+table and ring output paths in cycles 2 and 3 and the tag lookup, the macro
+setup and hold margins, and the 3 mW per SRAM in the IR budget. Sign-off times
+the macros from their one view with a 10% derate. The clock tree figures are
+the budget until the tree is built. The 60/40 split of the strip still rests on
+the plan's inventory. The flip-flop and cell counts, the area and the outline
+are measured on the synthesized netlist, and the instance count on the placed
+design of the first outline.

@@ -38,5 +38,5 @@ base               -28.3           -0.29           8
 Not checked at this stage: the clock tree, hold after the tree, routing and
 the slow and shift modes' slack (their constraints were checked for
 completeness only). The floorplan check failed on ``base`` because the 312 x
-78 um strip starts at 59.5% utilization once the scan flip-flops are in, above
-the specification's 53%.
+78 um strip starts at 59.5% utilization once the scan flip-flops are in (59.7% in a
+later run with the final transmit RTL), above the specification's 53%.

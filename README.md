@@ -1,0 +1,77 @@
+# Foamflower-PDMA
+
+Foamflower-PDMA (`pdma`) is the host packet-DMA engine of a 400G server network
+adapter. It sits between the PCIe Gen5 x16 controller on its north edge and the
+packet buffer on its south edge. Receive packets from 64 queues take buffer
+addresses from eight allocation engines and leave as memory writes that end with
+a link header naming the queue's next buffer. Transmit doorbells start batched
+descriptor reads and packet reads, whose completions go down to the packet
+buffer. The block is implemented flat in ASAP7 at 1.0625 GHz (SS, 0.63 V,
+100 C) with OpenROAD-flow-scripts, with eight SRAM macros.
+
+![Placed layout of pdma, run base](doc/pictures/pdma_placed.png)
+
+Placed layout (run `base`): a 4:1 strip of 331 x 83 um, the receive side's
+ring, table and counter memories in the west, the tag memory and descriptor
+store in the east.
+
+## Targets and results
+
+Figures come from commit `COMMIT` and the runs named in the last column
+(flow runs are recorded in `runs/`, bench runs are those of `design.json`).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| receive throughput, 1,500-byte packets | at least 504 Gb/s | 510.1 Gb/s | bench `+test=workload` |
+| transmit throughput, 1,500-byte packets | at least 504 Gb/s | 520.4 Gb/s | bench `+test=workload` |
+| receive latency, first beat to write request | at most 7 cycles | 5 cycles | bench `+test=latency` |
+| shortest `host_clk` phase over five switches each way | at least 470 ps | 470 ps | bench `+test=rate_switch` |
+| mutants caught, all modules / control | 85% / 70% | 83.3% / 90% | sign-off `mutants` |
+| placed setup slack, fast mode, SS | within 47 ps of the period | RESULT_WNS | flow `base`, detailed placement |
+| starting utilization | 53% | 52.96% | flow `base`, floorplan |
+| SLVT share of instances | at most 28% | 3.0% after placement | flow `base` |
+| setup and hold in every mode after routing | met | not run yet | |
+| `host_clk` skew / insertion | 80 ps / 350 ps | not run yet | |
+| static IR drop per rail | at most 3% | not run yet | |
+
+## Status
+
+Closed: the specification, the interface specification and the review record;
+the Murphi models; the whole RTL at full size; the self-checking testbench with
+12 runs, which all pass on the RTL; constraints for the three modes; the flow
+through detailed placement with its own floorplan, pin, power-grid and scan
+scripts; the CI path.
+
+Open: the mutant score (one mutant short of the bar, listed in
+`signoff/pending`); scan chain stitching, the clock tree, routing, GDS and the
+whole sign-off run; RTL freeze. The design is not signed off.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's
+sign-off, and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
+OpenROAD, Verilator, Icarus Verilog and, for `make model`, the Debian package
+`rumur`. Only SIGNOFF PASS counts as signed off.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, then the flow through placement with its checks, the early sign-off of every mode and the floorplan check |
+| `make synth`, `make floorplan`, `make place` | flow stages into `build/flow/$(RUN)` (default `base`) |
+| `make model` | the Murphi models, outside CI |
+| `signoff run signoff/pdma.toml` | the whole sign-off |
+
+`build/` is kept out of the repository.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file, and the SRAM wrappers |
+| `models/` | simulation models of the SRAM macros |
+| `tb/`, `model/` | the testbench, the reference model and the Murphi models |
+| `flow/` | constraints by mode, flow settings and Tcl hooks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface specification, review record, protocol models |
+| `runs/` | the table of runs and a record of each run that decided something |
