@@ -18,8 +18,8 @@ Debian package ``rumur`` and a C compiler, builds every case in
 when a tool is missing, when a case runs past five minutes, when a case that
 should pass finds an error, or when a counterexample case does not find the
 error it was kept for. ``model/run.sh NAME`` runs one case. A whole run takes
-about five minutes, with the verifiers built four at a time and the checks run
-on four threads.
+about four minutes, with the verifiers built four at a time and the
+checks run on four threads.
 
 What the models check
 ---------------------
@@ -60,10 +60,10 @@ applies the writes in order. Host memory keeps a filled bit and a next-hop
 address per buffer, and the driver follows the chain from the first buffer of
 the first block it posted to a queue. The hardware keeps, per queue, a ring,
 up to two read-ahead blocks, the current buffer and the next-hop buffer, and a
-free counter per block. When the next hop passes the end of its block, it moves
-into the first read-ahead block and the ring head moves. A block whose counter
-reaches the number of buffers goes back to the tail of its ring and is used
-again.
+free counter per block. A next hop that runs off its block becomes unknown,
+and the next packet takes the first read-ahead block, which moves the ring head.
+A block whose counter reaches the number of buffers goes back to the tail of its
+ring and is used again.
 
 Memory starts with every filled bit set, as if an earlier user had left headers
 behind. The driver clears byte 11 of each buffer before it posts the block and
@@ -129,10 +129,9 @@ cycle  work                                                  table port         
 =====  ====================================================  ==================  =================
 
 The advance moves the current address to the pointer's buffer and the pointer
-on by one buffer. Past the end of a block the pointer moves into the first
-read-ahead block and the ring head moves, as the specification says (section
-Allocation engines). With no block read ahead the pointer stays unknown, and
-the next packet takes the first read-ahead block if there is one by then.
+on by one buffer. A pointer that runs off its block becomes unknown, and the
+next packet takes the first read-ahead block, which moves the ring head, as in
+the specification (section Allocation engines).
 
 In cycles that the table port has free, the oldest write-back entry writes word
 q and then word 64 + q, and leaves the buffer after the second write. The ring
@@ -177,12 +176,13 @@ What had to be decided
 * The table port serves the pointer read of cycle 2 first, then the read of
   cycle 1, then a write-back. ``rx_ready`` falls for one cycle after a cycle 1
   miss, and a packet in cycle 1 whose read is refused waits a cycle if it
-  misses too. This makes exact the stall that the specification describes in
-  section Table port use and short packets.
+  misses too. Packets of bound queues can thus start in consecutive cycles,
+  which covers the design's rule of starts at least two cycles apart
+  (specification, section Table port use and short packets).
 * ``rx_ready`` also falls when the write-back entries plus the packets in
-  cycles 1 to 3 plus one come to more than four. Every packet in flight can
-  evict a context in cycle 3, so a fall only when the buffer is full comes up
-  to three entries too late. The entries hold distinct queues that hold no
+  cycles 1 to 3 plus one come to more than four. In the model's pipeline every
+  packet in flight can evict a context in cycle 3, so a fall only when the
+  buffer is full would come up to three entries too late. The entries hold distinct queues that hold no
   engine, so at three queues and two engines the buffer never holds more than
   one context, and the full buffer itself is not reached.
 * A reload from the write-back buffer takes the entry out, and its write-backs
@@ -190,15 +190,16 @@ What had to be decided
 * The table's valid bits read 0 for a queue that was never written back after
   reset, by a clear after reset or by per-queue flags.
 * The least recently used engine is the one whose last packet reached cycle 3
-  longest ago. A free engine is taken first.
+  longest ago, where the design updates the order at the compare. A free
+  engine is taken first.
 * The ring is kept with its head in slot 0. The RTL's head pointer is a
   rotation of this.
 
 Rules the pipeline needs
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The specification does not fix the five rules below, and the model fails
-without each of them. They are constants in ``allocator.m``, and
+The model fails without each of the five rules below, and the specification
+states them where they apply. They are constants in ``allocator.m``, and
 ``model/run.sh`` runs each one switched off to show its counterexample.
 
 1. **Advance bypass.** A packet takes its buffer and next hop from the engine
@@ -217,17 +218,18 @@ without each of them. They are constants in ``allocator.m``, and
    lacks a buffer, reads the ring head in cycle 2, first on the ring port. The
    block is loaded with the context as the first read-ahead block. A pointer
    valid bit kept in word q tells in cycle 2 whether the context lacks a
-   buffer. Without this rule, the first packet of every queue after reset is
-   dropped although its ring holds blocks, and so is the first packet after a
-   bind of a queue whose ring ran dry before it lost its engine.
+   buffer, and a read for every miss, as in the design, meets the rule too.
+   Without this rule, the first packet of every queue after reset is
+   dropped although its ring holds blocks, and so is a packet that binds a
+   queue whose saved pointer sits at a block end.
 4. **Read-ahead cancelled at a load.** A read-ahead on its way when its engine
-   is loaded with another queue is thrown away. Without this, the old queue's
+   is loaded with another queue is thrown away (the design tags ring data with
+   queue and slot for this). Without this, the old queue's
    block lands in the new queue's read-ahead and is used out of ring order.
 5. **Counter bypass by word.** The reclaim bypass compares the counter word
-   (queue and block number bits 3:2) and forwards the whole word, where the
-   specification (section Reclaim) names back-to-back frees of one block. A
-   compare of the block alone loses the count of the first of two
-   back-to-back frees to two blocks of one word, and that block never returns.
+   (queue and block number bits 3:2) and forwards the whole word. A compare of
+   the block alone loses the count of the first of two back-to-back frees to
+   two blocks of one word, and that block never returns.
 
 With all five, every configuration passes, and a packet that binds its queue is
 never dropped while its ring held a block in its cycle 2. A packet of a queue
@@ -260,10 +262,10 @@ spaced                 into queue 0's engine while a packet on queue 0         l
                        follows one cycle behind.
 ring head read         Two blocks posted to a queue after reset, then one      The packet is accepted
                        packet.                                                 (RX_DROPS_BUFFER stays 0).
-read-ahead cancel      Packets on queues 1, 0 and 2, then on queue 1 three     Every buffer of queue 1
-                       times, each ring holding two blocks, so that queue 1    comes from its own ring.
-                       reloads into the engine of queue 0 in the cycle that
-                       engine reads ahead.
+read-ahead cancel      Packets on queues 1, 0 and 2, then three on queue 1,    Every buffer of queue 1
+                       each ring holding two blocks. Queue 1 reloads into the  comes from its own ring.
+                       engine of queue 0 in the cycle that engine starts a
+                       read-ahead for queue 0.
 counter bypass         One queue, three blocks of two buffers. After three     The first block returns
                        packets, frees of one buffer of the first block and     when its second buffer is
                        one of the second arrive on consecutive cycles, then    freed, and the queue goes
@@ -286,12 +288,14 @@ this size the write-back buffer never holds more than one context.
 Open points
 ^^^^^^^^^^^
 
-The interface specification does not yet give the window after a block joins
-an empty ring in which a packet can still be dropped. It also does not say
-where a queue's first packet after reset goes. In both models that is the first
-buffer of the first block posted to the queue. The ring head read of rule 3 is
-a further ring access in cycle 2, which the specification's pipeline table
-should list with the other macro accesses.
+The design as the specification now describes it binds a queue at the compare
+in cycle 1, keeps packet starts two cycles apart, reads ring slots head and
+head + 1 for every miss and tags ring data with queue and slot (sections
+Allocation engines and Receive pipeline). The model binds in cycle 3 and lets
+packets start in consecutive cycles, so it checks the rules of the pipeline,
+not that arrangement itself. The specification argues that the bind at the
+compare meets rule 2 because of the spacing, and a model of that pipeline
+would check it.
 
 Results
 -------
@@ -300,7 +304,28 @@ The figures come from ``model/run.sh`` with rumur 2025.02.02 on four threads
 (one thread for counterexamples, which are searched breadth first for the
 shortest trace).
 
-RESULTS
+============================  =========  =======  ============================================
+case                          states     seconds  result
+============================  =========  =======  ============================================
+ownership                     170,924    4        pass
+ownership_three_blocks        22,612     0        pass
+ownership_no_clear_on_free    9,040      0        stale header taken as a new packet
+ownership_no_clear_on_post    5          0        stale header taken as a new packet
+ownership_one_block           10         0        deadlock
+allocator                     1,500,404  41       pass
+allocator_reclaim             654,250    98       pass
+allocator_three_blocks        7,308      0        pass
+allocator_no_advance_bypass   175        0        packet not written to the buffer named in
+                                                  the last header
+allocator_no_bind_in_cycle_3  59         0        queue bound to a second engine
+allocator_no_bind_spaced      675        0        packet not written to the buffer named in
+                                                  the last header
+allocator_no_head_read        8          0        packet dropped at a bind although its ring
+                                                  held a block
+allocator_no_read_cancel      4,240      1        read-ahead block is not the ring head
+allocator_no_read_ahead       338        0        liveness "every queue can go on" violated
+allocator_block_bypass        5,028      0        free count lost
+============================  =========  =======  ============================================
 
 The case with the read-ahead switched off runs the single-engine configuration,
 where no eviction can rescue a queue, to show that the liveness property fails

@@ -8,7 +8,7 @@ const
   RING: 2;
   WRITE_BACK: 4;
 
-  -- Rules that the cycle table leaves open. Setting one to false brings
+  -- Rules that the specification leaves open. Setting one to false brings
   -- back the counterexample that made it necessary.
   ADVANCE_BYPASS: true;
   BIND_IN_CYCLE_3: true;
@@ -20,10 +20,10 @@ const
   -- is for
   READ_AHEAD: true;
 
-  -- Driver. With PROMPT_DRIVER every block is posted at reset and goes
-  -- back to its ring at the end of the cycle that writes its last buffer,
-  -- without a free doorbell or the counter. Otherwise posts and frees of one
-  -- buffer or a whole block come at any time.
+  -- Driver. With PROMPT_DRIVER every block is posted at reset and goes back
+  -- to its ring in the cycle that writes its last buffer, without a free
+  -- doorbell or the counter. Otherwise posts and frees of one buffer or a
+  -- whole block come at any time.
   PROMPT_DRIVER: true;
 
   -- true keeps a second packet of a queue out while one is in cycles 1 to 3
@@ -492,15 +492,11 @@ begin
     ring_append(q, c.block);
   end;
 
-  -- One-cycle advance. Past the end of a block the pointer moves into the
-  -- first read-ahead block, or stays unknown while none has been read.
+  -- One-cycle advance. A pointer that runs off its block becomes unknown,
+  -- and the next packet takes the first read-ahead block.
   engine[e].context.current := n;
   if n.index < BUFFERS-1 then
     engine[e].context.next.index := n.index + 1;
-  elsif engine[e].ahead_count > 0 then
-    engine[e].context.next.block := engine[e].ahead[0];
-    engine[e].context.next.index := 0;
-    use_ahead(e);
   else
     undefine engine[e].context.next;
   end;

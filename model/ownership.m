@@ -355,8 +355,8 @@ ruleset q: Queue do
 end;
 
 -- A packet is taken only when its own buffer and the next one are known.
--- Past the end of a block the next-hop pointer moves into the first
--- read-ahead block, or stays unknown until a block has been read ahead.
+-- A next-hop pointer that runs off its block becomes unknown, and the next
+-- packet takes the first read-ahead block.
 ruleset q: Queue do
   rule "engine takes a packet"
     write_count + 2 <= WRITE_DEPTH
@@ -404,10 +404,6 @@ ruleset q: Queue do
     engine[q].current := n;
     if n.index < BUFFERS-1 then
       engine[q].next.index := n.index + 1;
-    elsif engine[q].ahead_count > 0 then
-      engine[q].next.block := engine[q].ahead[0];
-      engine[q].next.index := 0;
-      use_ahead(q);
     else
       undefine engine[q].next;
     end;
