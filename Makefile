@@ -56,3 +56,8 @@ clean-flow:
 # outside CI (Debian package rumur).
 model:
 	bash model/run.sh
+
+# Four-state reset simulation in Icarus
+.PHONY: reset-xcheck
+reset-xcheck:
+	bash tests/reset_xcheck/run.sh

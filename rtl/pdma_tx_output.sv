@@ -48,7 +48,10 @@ module pdma_tx_output (
 
   // The data registers load on push_hint to keep the slot decision off their enables.
   always_ff @(posedge clk) begin
-    if (head_free) begin
+    if (rst) begin
+      tx_last <= 1'b0;
+      tx_abort <= 1'b0;
+    end else if (head_free) begin
       if (skid_valid) begin
         tx_data <= skid_data;
         tx_seq <= skid_seq;

@@ -223,7 +223,10 @@ module pdma_write_builder #(
   end
 
   always_ff @(posedge clk) begin
-    if (lane_free) begin
+    if (rst) begin
+      wr_sop <= 1'b0;
+      wr_eop <= 1'b0;
+    end else if (lane_free) begin
       if (send_link) begin
         wr_data <= {384'd0, link_header};
         wr_header <= {51'd0, 13'd16, head_buffer, 8'h00};
@@ -233,8 +236,8 @@ module pdma_write_builder #(
       end else begin
         wr_data <= head_data;
         wr_header <= {51'd0, request_bytes, beat_address, 6'd0};
-        wr_sop <= request_beat == 3'd0;
-        wr_eop <= request_end;
+        wr_sop <= send_data & (request_beat == 3'd0);
+        wr_eop <= send_data & request_end;
         wr_empty <= head_last ? 6'd0 - head_length[5:0] : 6'd0;
       end
     end

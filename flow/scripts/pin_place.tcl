@@ -80,8 +80,10 @@ place_zones left {scan {scan_en scan_in* scan_out*}} 0.05 [expr {($middle - 8) /
 # Pin spacing
 # By default place_pins packs each zone's pins two tracks apart next to their
 # logic, which crowds a few microns of the edge. Pins on the same layer are
-# kept apart by twice the narrowest zone pitch (two layers per edge), less 10%,
-# so every bus spreads over its zone. The placement step reads it back.
-set spacing [expr {0.9 * 2 * $::narrowest_pitch}]
+# kept apart by twice the narrowest zone pitch (two layers per edge), less 20%,
+# so every bus spreads over its zone. place_pins rounds the distance up to whole
+# tracks of each layer, which took 10% too little at 335 um (PPL-0111). The
+# placement step reads the spacing back.
+set spacing [expr {0.8 * 2 * $::narrowest_pitch}]
 odb::dbDoubleProperty_create $block pin_min_distance $spacing
 puts [format "pin spacing %.3f um" $spacing]
