@@ -1590,6 +1590,76 @@ module pdma_tb;
     check_registers();
   endtask
 
+  // clk_rst_n low for width_ns in mid-traffic, released before host_clk stops.
+  // Once the host domain is in reset it must stay there through the stop and
+  // the restart. The pin passes a synchronizer, so we look for the reset from
+  // the second cycle on. A receive packet is offered through the restart.
+  task automatic clock_reset_pulse(input real width_ns);
+    int edges;
+    int held_id;
+    longint fall_cycle;
+    bit entered = 0;
+    logic [5:0] outputs;
+    @(posedge host_clk_north);
+    #(0.05 + real'(random.below(800)) / 1000.0);
+    clk_rst_n = 0;
+    fall_cycle = cycle;
+    in_reset = 1;
+    stop_traffic();
+    neighbours_quiet = 1;
+    ready_checks_from = 64'h7FFF_FFFF_FFFF_FFFF;
+    fork
+      begin
+        #(width_ns);
+        clk_rst_n = 1;
+      end
+    join_none
+
+    edges = north_edges;
+    while ($realtime - north_edge < 6.0) begin
+      @(negedge host_clk_north or posedge clk_g5);
+      if (!host_clk_north) begin
+        outputs = {rx_ready, db_ready, cpl_ready, wr_valid, rd_valid, tx_valid};
+        if (outputs == 0 && cycle >= fall_cycle + 2)
+          entered = 1;
+        else if (entered)
+          fail($sformatf("ready/valid outputs %b rose after a %.1f ns clk_rst_n pulse, before host_clk stopped", outputs, width_ns));
+      end
+      if (north_edges - edges > 400)
+        fail("host_clk did not stop within 200 cycles of clk_rst_n");
+    end
+    if (!entered)
+      fail("the host domain did not enter reset before host_clk stopped");
+    if (!clk_rst_n)
+      fail("bench error: host_clk stopped before the clk_rst_n pulse ended");
+    note($sformatf("host_clk stopped %0d edges after a %.1f ns clk_rst_n pulse", north_edges - edges, width_ns));
+
+    neighbours_reset();
+    driver_buffer_bytes = 256;
+    held_id = next_packet_id;
+    send_packet(9, 64);
+    grant_slots(slots);
+    window_released = 0;
+    reset_window = 1;
+    neighbours_quiet = 0;
+    @(posedge host_clk_north);
+    @(negedge host_clk_north);
+    #0.1;
+    if ({rx_ready, db_ready, cpl_ready, wr_valid, rd_valid, tx_valid} != 0)
+      fail("the host domain was out of reset when host_clk restarted");
+    window_released = 1;
+    window_release_cycle = cycle;
+    window_limit = 64;
+    while (reset_window)
+      @(negedge host_clk_north);
+    #0.2;
+    window_limit = 4;
+    if (!arrival_cycle.exists(held_id) || arrival_cycle[held_id] != window_ready_cycle)
+      fail("the receive beat offered through the clock restart was not taken in the first cycle after the reset");
+    in_reset = 0;
+    wait_host_side();
+  endtask
+
   task automatic test_reset_clk();
     bit [31:0] data;
     bit acked;
@@ -1684,6 +1754,23 @@ module pdma_tb;
     check_registers();
     if (model.tx.tx_packets < 2)
       fail("bench error: the doorbell taken after the clock reset gave no packets");
+
+    // the shortest clk_rst_n pulse allowed, while running on clk_g4
+    rate_sel = 1;
+    start_traffic(1, 1, 3, 12, 6, FREE_EACH);
+    host_cycles(300);
+    clock_reset_pulse(30.0 + real'(random.below(1500)) / 1000.0);
+    if (north_period_ps < g4_period_ps - 2 || north_period_ps > g4_period_ps + 2)
+      fail($sformatf("host_clk restarted with a period of %0d ps, expected clk_g4 (%0d)", north_period_ps, g4_period_ps));
+    settle(0);
+    check_registers();
+    start_traffic(0, 2, 2, 12, 6, FREE_EACH);
+    host_cycles(300);
+    rate_sel = 0;
+    host_cycles(300);
+    stop_traffic();
+    settle();
+    check_registers();
 
     // scan_clk on both trees and the reset synchronizers bypassed, with test_mode changed only under clk_rst_n
     in_reset = 1;
@@ -2042,6 +2129,42 @@ module pdma_tb;
     rotate(100, 4, gbps);
     $display("FIGURE rx_rotate_100b_gbps %.1f", gbps);
     check_registers();
+
+    // Every ring runs dry. Two blocks hold 16 buffers, so a queue accepts 15
+    // packets and drops the 16th, which has no next buffer.
+    repeat (3)
+      for (int q = 0; q < QUEUES; q++)
+        send_packet(q, 64);
+    settle();
+    expect_register(REG_RX_DROPS_BUFFER, QUEUES);
+    for (int q = 0; q < QUEUES; q++)
+      void'(post_block(q));
+    settle();
+    repeat (2)
+      for (int q = 0; q < QUEUES; q++)
+        send_packet(q, 64);
+    settle();
+    expect_register(REG_RX_DROPS_BUFFER, QUEUES);
+    check_registers();
+
+    // every ring full, a post to each dropped, and blocks returned as they are used
+    quiet_host_reset();
+    set_control(1, 0, 3, 0, 0);
+    prepare_queues(queues, 16, FREE_EACH);
+    settle();
+    for (int q = 0; q < QUEUES; q++) begin
+      push_doorbell(DB_POST, post_data(q, 0, next_block));
+      next_block += addr_t'(BLOCK_BYTES);
+    end
+    settle();
+    expect_register(REG_STATUS, 32'h8);
+    clear_status();
+    repeat (24)
+      for (int q = 0; q < QUEUES; q++)
+        send_packet(q, 64);
+    settle();
+    expect_register(REG_RX_DROPS_BUFFER, 0);
+    check_registers();
   endtask
 
   task automatic test_tx_cases();
@@ -2091,8 +2214,19 @@ module pdma_tb;
       if (low > 2)
         fail($sformatf("db_ready was low for %0d cycles while the read lane was blocked", low));
     end
+
+    // The read waiting on rd_ was never accepted, so its tag has no read
+    // outstanding yet, and a completion for it is dropped.
+    if (!rd_valid)
+      fail("bench error: no read waits on the blocked read lane");
+    completer.inject(int'(rd_header[83:77]), 2);
+    while (completer.busy())
+      @(negedge host_clk_north);
+    host_cycles(8);
     rd_ready_percent = 100;
     settle();
+    expect_register(REG_STATUS, 32'h2);
+    clear_status();
     check_registers();
 
     // completions for tags with no read outstanding
@@ -2132,8 +2266,18 @@ module pdma_tb;
     clear_status();
     check_registers();
 
-    // error completions: mid-packet, as a packet's only completion, and on a part whose packet still has data coming
+    // one error completion with tx always ready, so that nothing stalls behind it
     set_control(0, 1, 0, 0, 1);
+    tx_ready_percent = 100;
+    base = model.tx.next_index;
+    error_piece_of[base] = 0;
+    transmit('{packet_address(0)}, '{1000}, 0);
+    settle();
+    expect_register(REG_TX_ABORTS, 1);
+    expect_register(REG_STATUS, 32'h1);
+    clear_status();
+
+    // error completions: mid-packet, as a packet's only completion, and on a part whose packet still has data coming
     tx_ready_percent = 80;
     base = model.tx.next_index;
     error_piece_of[base + 9] = -1;
@@ -2152,7 +2296,7 @@ module pdma_tb;
       transmit(addresses, lengths, 0);
     end
     settle();
-    expect_register(REG_TX_ABORTS, 3);
+    expect_register(REG_TX_ABORTS, 4);
     expect_register(REG_STATUS, 32'h1);
     clear_status();
     check_registers();
