@@ -31,6 +31,7 @@ synth floorplan place:
 # its folder.
 ci:
 	signoff run signoff/pdma.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) reset-xcheck
 	$(MAKE) ci-place
 
 # Flow through global placement with its checks, then the constraints of

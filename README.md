@@ -26,7 +26,8 @@ Figures come from commit `COMMIT` and the runs named in the last column
 | transmit throughput, 1,500-byte packets | at least 504 Gb/s | 520.4 Gb/s | bench `+test=workload` |
 | receive latency, first beat to write request | at most 7 cycles | 5 cycles | bench `+test=latency` |
 | shortest `host_clk` phase over five switches each way | at least 470 ps | 470 ps | bench `+test=rate_switch` |
-| mutants caught, all modules / control | 85% / 70% | 83.3% / 90% | sign-off `mutants` |
+| mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | sign-off `mutants` |
+| no control output unknown after each reset (Icarus, four-state) | none | 104 checks passed | `make reset-xcheck` |
 | placed setup slack, fast mode, SS | within 47 ps of the period | RESULT_WNS | flow `base`, detailed placement |
 | starting utilization | 53% | 52.96% | flow `base`, floorplan |
 | SLVT share of instances | at most 28% | 3.0% after placement | flow `base` |
@@ -42,9 +43,9 @@ the Murphi models; the whole RTL at full size; the self-checking testbench with
 through detailed placement with its own floorplan, pin, power-grid and scan
 scripts; the CI path.
 
-Open: the mutant score (one mutant short of the bar, listed in
-`signoff/pending`); scan chain stitching, the clock tree, routing, GDS and the
-whole sign-off run; RTL freeze. The design is not signed off.
+Open: scan chain stitching, the clock tree, routing, GDS and the whole
+sign-off run in every mode; the crossing list for sign-off; RTL freeze. The
+design is not signed off.
 
 ## Tools
 
@@ -57,9 +58,10 @@ OpenROAD, Verilator, Icarus Verilog and, for `make model`, the Debian package
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, then the flow through placement with its checks, the early sign-off of every mode and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the four-state reset check, then the flow through placement with its checks, the early sign-off of every mode and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/flow/$(RUN)` (default `base`) |
 | `make model` | the Murphi models, outside CI |
+| `make reset-xcheck` | the four-state reset check in Icarus |
 | `signoff run signoff/pdma.toml` | the whole sign-off |
 
 `build/` is kept out of the repository.
