@@ -3,7 +3,8 @@
 // enable its clock gate only while it holds the token. A side that holds the token but
 // is not selected shuts its gate first and passes the token one cycle later.
 // After clk_rst_n, clock_ok falls at once so that the host domain enters reset, and the
-// gate stops STOP_DELAY cycles later. clock_ok rises again once the gate has run a while.
+// gate stops STOP_DELAY cycles later. clock_ok rises again once the gate has stopped and
+// then run a while.
 module pdma_clk_side #(
   parameter bit PRIMARY = 1'b1,
   parameter int STOP_DELAY = 32,
@@ -22,6 +23,7 @@ module pdma_clk_side #(
   logic clock_reset;
   logic [STOP_DELAY-1:0] stop_delay;
   logic stopped;
+  logic stop_pending;
   logic rate_sel_synced;
   logic other_pass_synced;
   logic owns;
@@ -92,9 +94,16 @@ module pdma_clk_side #(
     .gated_clk(gated_clk)
   );
 
+  // A clk_rst_n pulse shorter than the stop delay ends while the gate still runs. Keep
+  // clock_ok low until the stop has come, or the history refills and the host domain
+  // leaves reset before host_clk stops.
+  always_ff @(posedge clk) begin
+    stop_pending <= clock_reset | (stop_pending & ~stopped);
+  end
+
   // clock ok after a few running cycles
   always_ff @(posedge clk) begin
-    if (clock_reset) begin
+    if (clock_reset | stop_pending | stopped) begin
       run_history <= '0;
       clock_ok <= 1'b0;
     end else begin
