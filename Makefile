@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci synth floorplan place ci-place clean-flow model $(addprefix check-mode-,$(MODES))
+.PHONY: ci synth floorplan place ci-place clean-flow model picture report-place $(addprefix check-mode-,$(MODES))
 
 synth floorplan place:
 	$(ORFS) $@
@@ -62,3 +62,13 @@ model:
 .PHONY: reset-xcheck
 reset-xcheck:
 	bash tests/reset_xcheck/run.sh
+
+# The README's layout picture, from the placed database of run base
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb \
+	  PICTURE_FILE=doc/pictures/pdma_placed.png PICTURE_RESOLUTION=0.4 \
+	  openroad -no_init -exit flow/scripts/picture.tcl
+
+# Fast-mode slack of the placed database, into the run's logs
+report-place:
+	$(ORFS) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place

@@ -1,0 +1,13 @@
+# Placement view for the README picture, run inside the GUI
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)

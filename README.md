@@ -43,9 +43,26 @@ the Murphi models; the whole RTL at full size; the self-checking testbench with
 through detailed placement with its own floorplan, pin, power-grid and scan
 scripts; the CI path.
 
-Open: scan chain stitching, the clock tree, routing, GDS and the whole
-sign-off run in every mode; the crossing list for sign-off; RTL freeze. The
-design is not signed off.
+Open: scan chain stitching and the scan shift simulation, the clock trees,
+routing, GDS and the whole sign-off run in every mode; the crossing list for
+sign-off; RTL freeze. The design is not signed off.
+
+Known weaknesses:
+
+* The Murphi allocator model checks the pipeline in the form the plan states.
+  The receive unit as built binds at the cycle-1 compare, keeps packet starts
+  two cycles apart and reads ring slots at fixed cycles, and that arrangement
+  is not model-checked (see the protocol models document, section Open
+  points).
+* The bench does not replay each Murphi counterexample sequence on its own,
+  and it injects no error completion on a descriptor read.
+* The shortest `clk_rst_n` pulse (30 ns) is tested on `clk_g4` in the
+  committed bench. On `clk_g5` it was tested only in a bench variant, which
+  found a fault that is now fixed.
+* Transmit reaches the goal only with a maximum read size of 256 B or more,
+  since 128 tags of 128 B keep too little in flight.
+* The move to eight engines and the ring layout (queue q in ring memory
+  q mod 4) have had no second design review.
 
 ## Tools
 
