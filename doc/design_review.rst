@@ -140,8 +140,8 @@ runs them at that count.
      - low
      - The outline is set from the measured area at 53% (core 331.236 x
        82.89 um).
-     - floorplan check (utilization) and ``placement`` on the new outline,
-       still to be run. The 312 by 78 um strip failed the check at 59.7%.
+     - floorplan check (utilization) in CI, which passed at 53.0% on the new
+       outline (run ``base``). The 312 by 78 um strip failed it at 59.5%.
    * - R14
      - The mux's shortest phase is half a ``clk_g5`` period, 470.6 ps, so the
        470 ps limit leaves 0.6 ps for duty-cycle distortion in the tree.
