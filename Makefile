@@ -63,11 +63,14 @@ model:
 reset-xcheck:
 	bash tests/reset_xcheck/run.sh
 
-# The README's layout picture, from the placed database of run base
+# The README's layout picture, from the placed database of run base. The
+# GUI leaves out standard cells below about 0.25 um a pixel, so the picture is
+# drawn at that scale and reduced with ImageMagick.
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_RESULTS)/3_place.odb \
-	  PICTURE_FILE=doc/pictures/pdma_placed.png PICTURE_RESOLUTION=0.4 \
+	  PICTURE_FILE=$(FLOW_WORK)/pdma_placed_full.png PICTURE_RESOLUTION=0.25 \
 	  openroad -no_init -exit flow/scripts/picture.tcl
+	convert $(FLOW_WORK)/pdma_placed_full.png -resize 900x -colors 64 doc/pictures/pdma_placed.png
 
 # Fast-mode slack of the placed database, into the run's logs
 report-place:

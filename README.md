@@ -17,20 +17,22 @@ store in the east.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` and the runs named in the last column
-(flow runs are recorded in `runs/`, bench runs are those of `design.json`).
+Bench, mutant and reset-check figures come from sign-off and script runs on
+the RTL of commit 5aae687, and the flow figures from run `base` on that
+commit's RTL and scripts, except where the last column names another run (flow runs are recorded in `runs/`, bench runs are those of
+`design.json`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | receive throughput, 1,500-byte packets | at least 504 Gb/s | 510.1 Gb/s | bench `+test=workload` |
-| transmit throughput, 1,500-byte packets | at least 504 Gb/s | 520.4 Gb/s | bench `+test=workload` |
+| transmit throughput, 1,500-byte packets | at least 504 Gb/s | 525.0 Gb/s | bench `+test=workload` |
 | receive latency, first beat to write request | at most 7 cycles | 5 cycles | bench `+test=latency` |
 | shortest `host_clk` phase over five switches each way | at least 470 ps | 470 ps | bench `+test=rate_switch` |
 | mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | sign-off `mutants` |
 | no control output unknown after each reset (Icarus, four-state) | none | 104 checks passed | `make reset-xcheck` |
-| placed setup slack, fast mode, SS | within 47 ps of the period | RESULT_WNS | flow `base`, detailed placement |
+| placed setup slack, fast mode, SS | no worse than -47 ps | -286 ps (scan enable tree), -176 ps on functional paths: not met | flow `base` on the final outline, detailed placement |
 | starting utilization | 53% | 52.96% | flow `base`, floorplan |
-| SLVT share of instances | at most 28% | 3.0% after placement | flow `base` |
+| SLVT share of instances | at most 28% | 3.0% after placement | flow `base` on the 312 x 78 um strip |
 | setup and hold in every mode after routing | met | not run yet | |
 | `host_clk` skew / insertion | 80 ps / 350 ps | not run yet | |
 | static IR drop per rail | at most 3% | not run yet | |
@@ -43,7 +45,8 @@ the Murphi models; the whole RTL at full size; the self-checking testbench with
 through detailed placement with its own floorplan, pin, power-grid and scan
 scripts; the CI path.
 
-Open: scan chain stitching and the scan shift simulation, the clock trees,
+Open: placed setup slack on the final outline (see the run record "Placement
+on the final outline"); scan chain stitching and the scan shift simulation, the clock trees,
 routing, GDS and the whole sign-off run in every mode; the crossing list for
 sign-off; RTL freeze. The design is not signed off.
 
