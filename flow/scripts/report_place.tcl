@@ -7,13 +7,11 @@ read_sdc $::env(CONSTRAINTS_HOME)/pdma_fast.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Slack by corner
-foreach corner {slow fast} {
-  puts "== $corner corner"
-  report_worst_slack -max -corner $corner
-  report_tns -corner $corner
-  report_worst_slack -min -corner $corner
-}
+# Slack over both corners
+puts "== slack"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
 
 # Worst endpoints at the slow corner
 puts "== worst endpoints"
