@@ -28,7 +28,7 @@ commit's RTL and scripts, except where the last column names another run (flow r
 | transmit throughput, 1,500-byte packets | at least 504 Gb/s | 525.0 Gb/s | bench `+test=workload` |
 | receive latency, first beat to write request | at most 7 cycles | 5 cycles | bench `+test=latency` |
 | shortest `host_clk` phase over five switches each way | at least 470 ps | 470 ps | bench `+test=rate_switch` |
-| mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | sign-off `mutants` |
+| mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 90% (18 of 20) | sign-off `mutants` |
 | no control output unknown after each reset (Icarus, four-state) | none | 104 checks passed | `make reset-xcheck` |
 | placed setup slack, fast mode, SS | no worse than -47 ps | -286 ps (scan enable tree), -176 ps on functional paths: not met | flow `base` on the final outline, detailed placement |
 | starting utilization | 53% | 52.96% | flow `base`, floorplan |
@@ -66,6 +66,13 @@ Known weaknesses:
   since 128 tags of 128 B keep too little in flight.
 * The move to eight engines and the ring layout (queue q in ring memory
   q mod 4) have had no second design review.
+* Four mutants survive within the bars. Three change nothing the bench can
+  see: the reclaim counter memory's enable stuck at 1 (only extra idle
+  reads), the clear of the register port's acknowledge synchronizer (already
+  0 when the link reset ends, barring metastability) and a one-cycle delay of
+  a packet read (no issue time is specified). The fourth removes the reset of
+  `tx_abort`, which shows only as an unknown value after power-up: the
+  four-state reset check covers it, the mutant runs do not.
 
 ## Tools
 
