@@ -60,6 +60,8 @@ final           8           global route            +20.1     0           +10.0 
 final           8           detailed route, GDS     -26.7     -0.32       -3.0     n/a       0 / 0  81,061 instances, 62.4%,
                                                                                                     605,041 um of wire
 final, ECO      8           ECO, incremental route  n/a       n/a         n/a      0         n/a    stopped on DRT-1231
+reorder         8           clock tree              +19.8     0           +8.8     n/a       n/a    61.88%, 6,376 hold buffers,
+                                                                                                    scan chains by clock leaf
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock
@@ -76,7 +78,9 @@ before and after the ring read fix that followed freeze, at 3 threads. Run
 of d33da6c) at 10 threads. The machine was shut down in the second iteration of its
 detailed route, and its databases were lost. Run ``final`` takes the RTL
 with both fixes through the same flow at 10 threads, with the power grid of
-commit a7e2da7, and its ECO ran at 10 and then 4 threads.
+commit a7e2da7, and its ECO ran at 10 and then 4 threads. Run ``reorder``
+takes run ``final``'s placed database through the tree step at 4 threads,
+with the scan chains ordered by clock leaf after the tree.
 
 Records
 -------
@@ -95,3 +99,4 @@ Records
 * `Ring read request behind a held read <r12_ring_read_request.rst>`_
 * `Engine branches and surviving mutants <r13_engine_branches_and_mutants.rst>`_
 * `Closure of the routed layout, class by class <r14_closure.rst>`_
+* `Scan chains ordered by clock leaf <r15_scan_reorder.rst>`_

@@ -303,6 +303,12 @@ foreach port_name {host_clk_north host_clk_south} {
 }
 estimate_parasitics -placement
 
+# Scan order by clock leaf
+# The stitch ordered the chains by location, before the tree was built. Each
+# scan input now takes a flip-flop on its own leaf where the chain allows, so
+# that fewer shift paths cross leaves and need hold buffers.
+source $::env(SCRIPTS_HOME)/scan_reorder.tcl
+
 # Timing repair on the built tree
 # The port budgets count from the mean register arrival, which the
 # constraints read once the tree is built.
