@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci synth floorplan place cts route finish eco signoff ci-place clean-flow model picture report-place scan-shift report-clock $(addprefix check-mode-,$(MODES))
+.PHONY: ci synth floorplan place cts route finish eco eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock $(addprefix check-mode-,$(MODES))
 
 synth floorplan place cts route finish:
 	$(ORFS) $@
@@ -80,8 +80,9 @@ picture:
 
 # Timing and layout ECO on the routed database of the run, into the flow
 # variant eco, then its final report and GDS: repairs in the flow's
-# constraints (flow/scripts/eco.tcl), then hold in shift
-# (flow/scripts/eco_shift.tcl)
+# constraints (flow/scripts/eco.tcl), hold in shift
+# (flow/scripts/eco_shift.tcl), then one incremental route of both
+# (flow/scripts/eco_route_run.tcl). eco-route starts again from the route.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/pdma/eco
 eco:
 	mkdir -p $(ECO_RESULTS)
@@ -89,11 +90,16 @@ eco:
 	cp $(ROUTE_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_input.spef
 	cp $(ROUTE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ROUTE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	rm -f $(ECO_RESULTS)/eco_placed.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_placed.odb \
+	  $(ECO_RESULTS)/eco_shift_placed.odb $(ECO_RESULTS)/eco_before.tcl
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	$(MAKE) eco-route
+
+eco-route:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_route_run.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Fast-mode slack of the placed database, into the run's logs

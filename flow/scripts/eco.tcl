@@ -1,9 +1,11 @@
-# Timing and layout ECO on the routed database
+# Timing and layout ECO on the routed database, first session
 #
 # The routed database and the flow's own extraction of it come in as
-# eco_input.odb and eco_input.spef. Repairs and new cells are placed among
-# locked neighbours, and eco_route.tcl then reroutes only the nets that the
-# edits touched.
+# eco_input.odb and eco_input.spef. This session repairs in the flow's
+# constraints and places new and resized cells among locked neighbours; it
+# writes eco_placed.odb and, in eco_before.tcl, every cell and connection as
+# routed, from which eco_route.tcl (sourced by eco_shift.tcl, the second
+# session) finds the nets to reroute.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -40,6 +42,11 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+set channel [open $::env(RESULTS_DIR)/eco_before.tcl w]
+puts $channel "# Written by flow/scripts/eco.tcl: cells and net pins of the routed database"
+puts $channel [list set ::eco_before $before]
+puts $channel [list set ::eco_pins_before $pins_before]
+close $channel
 
 remove_fillers
 
@@ -80,6 +87,9 @@ foreach inst [$block getInsts] {
     lappend clock_path [$inst getName]
   }
 }
+# The sizing ran on run final (20 minutes) and kept no cell, so it runs only
+# with ECO_CLOCK_SIZING=1.
+if {[info exists ::env(ECO_CLOCK_SIZING)] && $::env(ECO_CLOCK_SIZING) == 1} {
 set latest [latest_arrival]
 puts [format "host_clk path sizing: latest register at %.1f ps" $latest]
 set resized_path 0
@@ -108,6 +118,9 @@ foreach name $clock_path {
   }
 }
 puts [format "host_clk path sizing: %d cells resized, latest register at %.1f ps" $resized_path [latest_arrival]]
+} else {
+  puts "host_clk path sizing: skipped (ECO_CLOCK_SIZING is not 1)"
+}
 
 # Clock pin slew
 # Sign-off holds clock pins to 60 ps at TT. The skew balancing buffers of the
@@ -138,14 +151,18 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 report_state "after hold repair"
 
 # Placement of new and resized cells
-# Unchanged cells are locked. A new or resized cell keeps a site free on
-# each side: abutting a locked neighbour, one left that neighbour's scan
-# enable pin without an access point (DRT-1231).
+# Unchanged cells are locked, and so are cells that only changed threshold
+# flavour: the kit's R, L and SL layouts of a cell differ only in the
+# threshold marker layer, so their pins and wires stay as routed. A new or
+# resized cell keeps a site free on each side: abutting a locked neighbour,
+# one left that neighbour's scan enable pin without an access point
+# (DRT-1231).
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 set movable {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     lassign [dict get $before [$inst getName]] master x y
-    if {$master eq [[$inst getMaster] getName]} {
+    if {[eco_same_footprint $master [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       continue
     }
@@ -165,5 +182,3 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/eco_placed.odb
-
-source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl

@@ -1,4 +1,4 @@
-# Hold repair in shift on the ECO's database
+# Hold repair in shift on the ECO's database, second session
 #
 # In shift the register port's flip-flops take scan_clk from the nearest host
 # tap, up to about 100 ps after the mean arrival from which the shift
@@ -6,11 +6,13 @@
 # repair, the same flip-flops run on their own cfg_clk tree, so their input
 # hold in shift is never seen there (cfg_rst_n -106.5 ps and cfg_wdata -50 ps
 # at SS on run final). This session repairs hold against the shift
-# constraints and reroutes what it changed.
+# constraints on the placed database of the first session (eco.tcl), places
+# what it adds, and writes eco_shift_placed.odb, from which eco_route_run.tcl
+# routes the edits of both sessions.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+read_db $::env(RESULTS_DIR)/eco_placed.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
@@ -25,19 +27,10 @@ proc report_hold {label} {
 }
 report_hold "input"
 
-# Cells and connections before the edits
+# Cells before this session's edits
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
+  dict set before [$inst getName] 1
 }
 
 remove_fillers
@@ -67,5 +60,4 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-
-source $::env(PROJECT_DIR)/flow/scripts/eco_route.tcl
+write_db $::env(RESULTS_DIR)/eco_shift_placed.odb
