@@ -119,20 +119,25 @@ report-clock:
 	  ODB=$(CLOCK_ODB)
 	@grep -E "PASS|MISS|FAIL" $(FLOW_LOGS)/report_clock.log
 
-# The whole flow to GDS with the ECO, the whole sign-off of the ECO's
-# database, the project's own checks and the analyses, outside CI. Every check runs, and
-# the target fails if any of them failed.
+# The whole flow to GDS, the whole sign-off of its final database, the
+# project's own checks and the analyses, outside CI. Every check runs, and
+# the target fails if any of them failed. The ECO's repairs do not yet hold
+# at sign-off (run record "Closure of the routed layout, class by class"), so
+# the database signed off is the routed one (SIGNOFF_VARIANT=base) unless
+# SIGNOFF_VARIANT=eco asks for the ECO first.
+SIGNOFF_VARIANT ?= base
 signoff:
 	$(ORFS) finish
-	$(MAKE) eco
+	if [ "$(SIGNOFF_VARIANT)" = eco ]; then $(MAKE) eco; fi
 	status=0; \
-	$(MAKE) -j6 views VARIANT=eco || status=1; \
-	signoff run signoff/pdma.toml -D run=$(RUN) -D variant=eco -j $(NUM_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -j6 views VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=2 || status=1; \
+	$(MAKE) views-update VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	signoff run signoff/pdma.toml -D run=$(RUN) -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
-	$(MAKE) scan-shift VARIANT=eco || status=1; \
-	$(MAKE) report-clock VARIANT=eco || status=1; \
-	$(MAKE) rate-switch-gate VARIANT=eco || status=1; \
-	$(MAKE) analyses VARIANT=eco POWER_SIGNOFF=build/signoff/full || status=1; \
+	$(MAKE) scan-shift VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) report-clock VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) rate-switch-gate VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) analyses VARIANT=$(SIGNOFF_VARIANT) POWER_SIGNOFF=build/signoff/full || status=1; \
 	exit $$status
 
 include flow/rate_switch.mk

@@ -162,29 +162,130 @@ of the 3% limit.
 ECO route
 ---------
 
-The ECO now reroutes only the nets its edits touched: 289 nets on run
-``final``, globally routed in 35 seconds with no overflow. Its detailed
-route stopped again on DRT-1231, at the scan enable pin of
-``u_rx.u_builder.beat_store[0][452]``, a flip-flop in the bottom row among
-unchanged cells, with no new or moved cell within 3 um::
+The first ECO of run ``final`` rerouted the 289 nets its edits touched,
+globally in 35 seconds with no overflow, and its detailed route stopped on
+DRT-1231 at the scan enable pin of ``u_rx.u_builder.beat_store[0][452]``, a
+flip-flop in the bottom row among unchanged cells, with no new or moved cell
+within 3 um::
 
     [ERROR DRT-1231] Pin u_rx.u_builder.beat_store\[0\]\[452\]$_DFFE_PP_/SE does not have access point
 
-The retry loop then failed for two reasons of its own. The error reaches Tcl
-as ``DRT-1231`` alone, without the pin, and the cell was looked up without
-the escapes of its name. ``flow/scripts/eco_route.tcl`` now reads the
-blocked pins from the session's log and finds the cell by its escaped name.
-The ECO was started again with the fixed loop, at 4 threads beside the
-sign-off. Its incremental global route again took 35 seconds with no
-overflow. Its detailed route stopped at the same pin after about 20 minutes,
-and this time the loop did its work::
+It stopped there in every attempt, at 4 and at 12 threads, so the cause is
+not a race. Read on the routed database:
 
-    eco route: no access to a pin of u_rx.u_builder.beat_store\[0\]\[452\]$_DFFE_PP_, 5 more wires removed, attempt 2
+* The pin's net (``net12903``, scan enable, 56 pins) was not touched: no pin
+  of it changed, and none of its cells moved or changed master. The pin
+  access step of the ECO session still gave the pin its preferred access
+  point at the west end of the pin (x = 122.697 um).
+* The scan enable pin of ``SDFHx1`` has an M2 shape across the cell, joined
+  to M1 shapes at both ends. The kept wire of ``net12903`` runs on M2 over
+  the pin's east end and is split at x = 123.690 um, where it has a point.
+* The global routing cells are 0.57 um wide, and the detailed router's
+  routing windows in its first iteration are 7 cells, 3.99 um: 123.690 um is
+  the edge between two windows.
+* In its incremental mode the router builds each kept net's pins from the
+  wire ends inside a window and takes only the access points that lie in
+  that window (``initNet_term_helper`` in the router's source, which raises
+  DRT-1231 when none is left). The window east of 123.690 um holds the wire's
+  end on the pin but none of the pin's access points, and the router stops.
 
-The second attempt had not finished when this record was written, so
-whether the incremental route converges is still open. Each attempt costs
-the router's pin access and first iteration over the whole die again, about
-20 minutes at 4 threads.
+So the error comes from kept wires, not from the edits: any kept net whose
+wire has a point on a window's edge over one of its pins can stop the route
+once the router works near it. A scan of run ``final``'s wires for points
+on the window edges of the first three iterations (cells 0, 2 and 5 modulo
+7, the offsets 0, -2 and -5 cells), inside the box of a pin of the same net,
+found 156 nets; ``net12903`` was among them. ``flow/scripts/eco_route.tcl``
+now takes the wires of those nets too before the global route, and the
+retry loop (the pin read from the log, the cell's nets unrouted, a new global
+route for them) stays as a fallback.
 
-Not run: the scan chain reorder by clock leaf, and the whole sign-off of an
-ECO database.
+Two more changes came from the second attempt of the old script, which got
+past the pin and then ended with 696 violations that sixty iterations did
+not change, every one between a rerouted net and a kept wire, most at the
+edges of the first iteration's windows:
+
+* Cells that only changed threshold flavour keep their wires. The kit's R, L
+  and SL layouts of a cell differ only in the threshold marker layer, and
+  ``flow/scripts/eco_common.tcl`` compares the masters' sizes and pin shapes
+  to decide it; on run ``final`` 44 cells kept their wires so, and such
+  cells are locked in the placement step.
+* The nets of any violation left after the route, kept ones too, lose their
+  wires and are routed again, at most three rounds. On the 696 violations of
+  the old route one round routed 419 nets again and ended with none
+  (4,939, 245, 97, 2, 2 and 0 violations by iteration; a trial on that
+  database, not a run of the committed script).
+
+The ECO now runs in three sessions: repairs in the flow's constraints
+(``eco.tcl``), hold in shift (``eco_shift.tcl``), and one incremental route
+of both (``eco_route_run.tcl``); ``make eco-route`` starts again from the
+route. The clock path sizing of the third ``host_clk`` attempt runs only with
+``ECO_CLOCK_SIZING=1``, since it kept no cell.
+
+Run ``final``'s ECO (``make eco RUN=final NUM_CORES=12`` for the two repair
+sessions, then ``make eco-route RUN=final NUM_CORES=8`` with the scripts of
+commit b1deafc):
+
+==========================================  =========================
+step                                        result
+==========================================  =========================
+repair_design                               16 buffers (slew)
+setup repair, flow's constraints            -27.8 to +9.8 ps: 55 cells
+                                            resized (8 up, 47 flavour)
+hold repair, 8 ps margin                    -8.4 to +8.0 ps: 51 buffers
+cells placed among locked neighbours        75
+hold repair in shift                        -113.4 to +3.2 ps: 15 buffers
+nets routed again                           345: 189 touched, 156 on a
+                                            window's edge over a pin
+global route                                no overflow
+detailed route                              2,585, 149, 23, 1, 1, 0
+                                            violations; no DRT-1231, no
+                                            cleanup round
+wire length                                 605,561 um (605,041 before)
+time                                        about 45 minutes at 8
+                                            threads beside another run
+==========================================  =========================
+
+The ECO's database signed off whole (``signoff run signoff/pdma.toml -D
+run=final -D variant=eco -j 10 --record``, after ``make views RUN=final
+VARIANT=eco``) routes clean: ``routing``, ``drc`` and ``lvs`` pass. Its
+timing does not hold what the ECO session saw:
+
+==================================  =====================  =====================
+item                                ``final`` before ECO   ``final`` after ECO
+==================================  =====================  =====================
+setup, fast at SS                   -26.7 ps, 30           -131.2 ps, 48
+                                                           (TNS -1.85 ns)
+hold at FF, fast                    -3.0 ps, 4             met
+hold in shift, SS / TT / FF         -106.5 / -84.6 /       -50.2 / -46.9 /
+                                    -75.5 ps               -53.9 ps
+slew over 320 ps at SS              1 pin (327 ps)         12 pins (366.1 ps)
+==================================  =====================  =====================
+
+Read from the sign-off's worst path, two faults of the ECO session cause
+the setup and slew misses:
+
+* The session never barred the project's dont-use cells, which every flow
+  stage script does for itself (``set_dont_use``). Its ``repair_design``
+  repaired a long enable net with ``wire22327``, an ``HB1xp67`` hold buffer
+  that drives six clock gate copies at 268 ps of slew and 149 ps of delay,
+  and its hold repair used ``HB4xp67`` cells. ``eco.tcl`` and
+  ``eco_shift.tcl`` now bar the list. Run again up to ``repair_design`` on
+  the same input, the session inserted 16 buffers of the allowed sizes and
+  read setup -19.2 ps where it had read -27.8 ps.
+* A net that the repairs change loses its extracted parasitics and has no
+  wire at all in the session (EST-0027), so the session read +9.8 ps of
+  setup after its repairs. Placement estimates under the extraction stop
+  ``repair_design`` (EST-0104, inconsistent parasitics state). Giving the
+  session parasitics for changed nets is open.
+
+In shift the session saw 16 hold misses, the worst -113.4 ps at the
+``cfg_clk`` reset synchronizer, and met them at +3.2 ps; sign-off finds 33 to
+48 misses from ``cfg_wdata`` into the register port at every corner, which
+the session did not report. The session loads both corners, and its input
+delays are referenced to a register chosen by its mean arrival, which may
+not be the register that sign-off's one-corner sessions choose. That cause
+is suspected, not shown.
+
+So the ECO route converges, and the ECO's repairs are not yet fit to sign
+off. The signed-off figures of the README stay those of the routed
+databases before an ECO.

@@ -13,7 +13,17 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/eco_placed.odb
+# The flow's stage scripts bar the project's dont-use cells themselves; so
+# does this session. Without it the first ECO of run final repaired slew with
+# an HB1xp67 wire buffer, whose 268 ps output slew and 149 ps delay gave
+# sign-off -131 ps of setup.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The routed parasitics come from the flow's extraction. A net that the
+# repairs change loses them and has no wire at all (EST-0027), which made
+# the first ECO of run final read +9.8 ps of setup where sign-off read
+# -131 ps. Placement estimates under the extraction were tried and stop
+# repair_design (EST-0104, inconsistent parasitics state); that is open.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
 }
