@@ -4,7 +4,7 @@ Foamflower-PDMA design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets, and the fixes below are now in the specification.
 R15 to R17 came from a second reading of the fixed plan, and each of their
-failing cases held against it. R18 to R28 are faults found later, by the
+failing cases held against it. R18 to R32 are faults found later, by the
 bench, the gate-level runs, the model of the allocator as built and the
 sign-off of the routed layout, each with the test or run that covers it. The cases were worked with the 16 engines of the
 plan. They hold in the same way with the 8 engines now built, and the bench
@@ -285,7 +285,8 @@ runs them at that count.
        blocked cell's nets and routes again.
      - ``make eco`` on run ``final``: the route stopped again on
        DRT-1231, at a flip-flop with no edited cell near it, and the loop
-       failed to read the pin's name (fixed at commit d553be6)
+       failed to read the pin's name (fixed at commit d553be6); the cause
+       is R29
    * - R27
      - The 96 ps of the rate mux and gates at the root, and a trunk and
        fishbone of about 185 ps, put ``host_clk`` insertion at 408 ps against
@@ -305,6 +306,50 @@ runs them at that count.
        store and the bottom of the tag store, so the nearest M6 strap joins
        the core straps there (specification, Power grid).
      - ``ir`` on run ``final``: 2.51%, peak now above ring memory 2
+   * - R29
+     - In its incremental mode the detailed router builds a kept net's pins
+       from the wire ends inside each routing window and keeps only the
+       access points in that window. A kept wire that ends on a window's
+       edge over a pin whose access points lie in the next window stops the
+       route (DRT-1231), whatever the edits were.
+     - high
+     - The ECO also reroutes every kept net with a wire point on the edge
+       of a window of the router's first three iterations inside one of its
+       pins (156 nets on run ``final``), and cells that only change
+       threshold flavour keep their wires (run record "Closure of the
+       routed layout, class by class").
+     - ``make eco-route`` on run ``final``: no DRT-1231, 2,585 violations
+       after the first iteration and none after the sixth
+   * - R30
+     - The ECO sessions did not bar the project's dont-use cells, so
+       ``repair_design`` buffered a clock gate enable net with an
+       ``HB1xp67`` hold buffer (268 ps of slew), and sign-off of the ECO's
+       database read -131.2 ps of setup.
+     - high
+     - ``eco.tcl`` and ``eco_shift.tcl`` call ``set_dont_use`` with the
+       flow's list, as every flow stage does.
+     - the ECO session on run ``final`` up to ``repair_design``: 16
+       buffers of allowed cells, setup -19.2 ps there; the whole ECO was
+       not run again
+   * - R31
+     - A net that the ECO changes loses its extracted parasitics and has
+       no wire in the session (EST-0027), so the session reads slack that
+       the routed database does not have (+9.8 ps against -131.2 ps), and
+       its shift session reported 16 hold misses where sign-off finds 33
+       to 48.
+     - high
+     - Open. Placement estimates under the extraction stop
+       ``repair_design`` (EST-0104).
+     - whole sign-off of run ``final`` after its ECO (listed)
+   * - R32
+     - The scan chains were stitched by location before the clock tree, so
+       most scan inputs were fed from another clock leaf, and 3,765 of the
+       tree step's 8,674 hold buffers stood before a scan input.
+     - medium
+     - After the tree the chains are ordered by clock leaf within each run
+       of one tree and edge (``flow/scripts/scan_reorder.tcl``).
+     - run ``reorder`` at the tree step: 6,376 hold buffers; run
+       ``release`` through routing
 
 All twelve bench runs pass on the RTL with both changes after freeze, and the
 whole sign-off has run on the routed database of run ``final``.

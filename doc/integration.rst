@@ -7,8 +7,11 @@ south edge. It makes its own datapath clock from two PLL clocks and forwards
 it to both neighbors, which switch rate with it. What is seen at the ports and
 registers is fixed in the interface specification. The figures here come from
 the routed database of run ``final`` (flow variant ``base``, before its ECO),
-the last database signed off, and each names the run record it comes from.
-``make analyses RUN=final VARIANT=base`` rebuilds those records.
+and each names the run record it comes from; ``make analyses RUN=final
+VARIANT=base`` rebuilds those records. The database signed off last is that
+of run ``release``: the same RTL, synthesis and placement, with the scan
+chains ordered by clock leaf after the tree. The committed views and the
+open items below come from it.
 
 Clocks
 ------
@@ -242,7 +245,9 @@ scan input and opens every clock gate. The 128 flip-flops of the
 synchronizers and of the rate mux, which run on ``clk_g5`` and ``clk_g4``, are
 not scanned. Those two clocks need not run for the shift.
 
-The chains below are those that the stitch wrote for run ``final``. Each scan input is fed from the QN of the flip-flop before it, so a
+The chains below are those that the stitch wrote for run ``final``; on run
+``release`` the order within each chain follows the clock leaves after the
+tree, with the same lengths, latch, first and last flip-flops. Each scan input is fed from the QN of the flip-flop before it, so a
 bit leaves a chain inverted once for every flip-flop: true from chains 0 to 7,
 inverted from chains 8 to 15.
 
@@ -260,8 +265,8 @@ all 16     15,544                    1
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and every
 ``scan_out`` is driven by a buffer beside the chain's last flip-flop. The scan
 ports have 30% of the ``scan_clk`` period as input and output delay in shift.
-The scan shift simulation of the routed netlist of run ``final`` passed on all
-16 chains over 1,052 cycles. Shift setup is met at every corner, and shift hold is not (see
+The scan shift simulation of the routed netlists of runs ``final`` and
+``release`` passed on all 16 chains over 1,052 cycles. Shift setup is met at every corner, and shift hold is not (see
 Open items). Capture (``test_mode`` 1, ``scan_en`` 0) is not a mode of the
 constraints, so its timing has not been analysed.
 
@@ -335,24 +340,20 @@ Open items
 ----------
 
 The block is not signed off. The items below are open on the routed database
-of run ``final``, each with its figure from sign-off or from the project's
-scripts. The ECO repairs the first four in its own timing, but its route did
-not finish, so they stand as routed.
+of run ``release``, each with its figure from sign-off or from the project's
+scripts. The ECO's route converges, but its repairs do not hold at sign-off
+(review rows R30 and R31), so they stand as routed.
 
 =====================================  ===============================  ==============================================
 item                                   figure                           cause and state
 =====================================  ===============================  ==============================================
-setup, fast mode at SS                 -26.7 ps, 30 endpoints           clock gate enables of the allocator engines,
-                                                                        the worst from the address table's read data
-hold at FF, fast and slow              -3.0 ps, 4 endpoints             ring write data into ring memory 3, and
-                                                                        ``rx_data[476]`` into the write builder
-hold in shift                          -106.5 ps at SS                  register port inputs (``cfg_rst_n``,
+setup, fast mode at SS                 -18.9 ps, 38 endpoints           clock gate enables of the allocator engines
+hold in shift                          -106.7 ps at SS                  register port inputs (``cfg_rst_n``,
                                                                         ``cfg_wdata``), whose flip-flops take
                                                                         ``scan_clk`` from a host tap in shift
-                                       -0.1 ps at FF                    output hold on ``host_clk_south``
-slew                                   1 pin over 320 ps at SS, 327 ps
-``host_clk`` insertion                 360.6 ps fast, 357.6 ps slow     against 350 ps. The trunk and fishbone take
+slew                                   6 pins at FF, 321.0 ps           over 320 ps by at most 1 ps; none at SS
+``host_clk`` insertion                 357.4 ps fast, 355.3 ps slow     against 350 ps. The trunk and fishbone take
                                                                         about 171 ps of a 130 ps budget.
-shortest ``host_clk`` phase at the     445.3 ps low at SS               against 470 ps. The tree's cells fall slower
+shortest ``host_clk`` phase at the     445.4 ps low at SS               against 470 ps. The tree's cells fall slower
 ports, gate level                                                       than they rise.
 =====================================  ===============================  ==============================================

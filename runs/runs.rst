@@ -60,8 +60,19 @@ final           8           global route            +20.1     0           +10.0 
 final           8           detailed route, GDS     -26.7     -0.32       -3.0     n/a       0 / 0  81,061 instances, 62.4%,
                                                                                                     605,041 um of wire
 final, ECO      8           ECO, incremental route  n/a       n/a         n/a      0         n/a    stopped on DRT-1231
+final, ECO 2    8           ECO, routed, GDS        -131.2    -1.85       met      0         0 / 0  345 nets rerouted; shift
+                                                                                                    hold -50.2 ps; 6 M6
+                                                                                                    spacing markers at the
+                                                                                                    trunk (sign-off routing)
 reorder         8           clock tree              +19.8     0           +8.8     n/a       n/a    61.88%, 6,376 hold buffers,
                                                                                                     scan chains by clock leaf
+release         8           clock tree              +19.8     0           +8.8     n/a       n/a    6,376 hold buffers, scan
+                                                                                                    chains by clock leaf
+release         8           global route            +20.0     0           +10.0    0         n/a    757,519 um of wire, 98 more
+                                                                                                    hold buffers
+release         8           detailed route, GDS     -18.9     -0.26       met      n/a       0 / 0  78,621 instances, 61.8%,
+                                                                                                    616,556 um of wire, 6,474
+                                                                                                    hold buffers
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock
@@ -80,7 +91,13 @@ detailed route, and its databases were lost. Run ``final`` takes the RTL
 with both fixes through the same flow at 10 threads, with the power grid of
 commit a7e2da7, and its ECO ran at 10 and then 4 threads. Run ``reorder``
 takes run ``final``'s placed database through the tree step at 4 threads,
-with the scan chains ordered by clock leaf after the tree.
+with the scan chains ordered by clock leaf after the tree. ECO 2 of run
+``final`` is ``make eco`` with the scripts of commit b1deafc (repairs at 12
+threads, route at 8). Run ``release`` was built at 10 threads in a clean
+checkout, up to placement at commit 1b1b080 and from the tree on at commit
+0028693 (the scan ordering); its synthesized netlist is identical to run
+``final``'s. Its hold after routing is met in the fast and slow modes at
+every corner; shift hold is -106.7 ps at SS, as on run ``final``.
 
 Records
 -------

@@ -9,27 +9,26 @@ descriptor reads and packet reads, whose completions go down to the packet
 buffer. The block is implemented flat in ASAP7 at 1.0625 GHz (SS, 0.63 V,
 100 C) with OpenROAD-flow-scripts, with eight SRAM macros.
 
-![Routed layout of pdma, run final after the ECO](doc/pictures/pdma_routed.png)
+![Routed layout of pdma, run release](doc/pictures/pdma_routed.png)
 
-Routed layout (run `final` after the ECO; `make picture RUN=final
-VARIANT=eco`): a 4:1 strip of 337 x 87 um routed on M2 to M7, the receive
-side's ring, table and counter memories in the west, the tag memory and
-descriptor store in the east.
+Routed layout (run `release`; `make picture RUN=release`): a 4:1 strip of
+337 x 87 um routed on M2 to M7, the receive side's ring, table and counter
+memories in the west, the tag memory and descriptor store in the east.
 
 ## Targets and results
 
-Every figure below comes from run `final`, the RTL with the power-up and
-ring read fixes. Its database was built from an empty build folder at 10
-threads with the RTL and scripts of commit a7e2da7 (`make synth`, `make
-floorplan`, `make finish`: 2 hours 23 minutes), and signed off whole at
-commit 72f11a9 with `signoff run signoff/pdma.toml -D run=final -D
-variant=base -j 10 --record --out build/signoff/full`, after `make views`,
-which also gives `runs/signoff.csv`. Between those two commits only the ECO
-scripts, the bench's comments, a coverage exclusion, documents and the views
-changed, and after 72f11a9 only documents and the pending list's wording. The project's own scripts
-ran on the same database. The ECO did not finish (see Status), so every
-layout figure is that of the routed database before it. Bench runs are those
-of `design.json`, and the last column names the check.
+Every layout figure below comes from run `release`, built at 10 threads in a
+clean checkout: synthesis, floorplan and placement at commit 1b1b080, and the
+clock tree, routing and GDS at commit 0028693, which adds only the scan
+ordering by clock leaf after the tree (`make finish RUN=release
+NUM_CORES=10`; the netlist of synthesis is identical to run `final`'s, and
+every stage before the tree is the same as there). Its routed database was
+signed off whole with `signoff run signoff/pdma.toml -D run=release -D
+variant=base -j 10 --record --out build/signoff/full` after `make views`,
+which also gives `runs/signoff.csv`; the project's own scripts ran on the
+same database. Between 0028693 and the commit of these figures only the ECO
+scripts, the `signoff` make target, the views and documents changed. Bench
+runs are those of `design.json`, and the last column names the check.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -37,77 +36,79 @@ of `design.json`, and the last column names the check.
 | transmit throughput, 1,500-byte packets | at least 504 Gb/s | 525.0 Gb/s | bench `+test=workload` |
 | receive latency, first beat to write request | at most 7 cycles | 5 cycles | bench `+test=latency` |
 | shortest `host_clk` phase over five switches each way, RTL | at least 470 ps | 470 ps | bench `+test=rate_switch` |
-| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 445.3 ps low at SS, 459.0 ps at FF: not met | `make rate-switch-gate` |
+| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 445.4 ps low at SS, 459.5 ps at FF: not met | `make rate-switch-gate` |
 | RTL lines / branches covered | 90% / 90% | 100% / 99.83% | sign-off `coverage` |
-| mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | sign-off `mutants` |
+| mutants caught, all modules / control | 85% / 70% | @MUTANTS@ | sign-off `mutants` |
 | bench on the synthesized and routed netlists | every run passes | 24 of 24 | sign-off `gatesim` |
-| no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed from the starts `running` and `stopped` | `make reset-xcheck` |
-| registers whose next state matches the RTL | every register | passed (3 of 50,256 compare points rest on 20,000 random cycles, not a proof) | sign-off `rtl` |
+| no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed from the starts `running` and `stopped` (RTL unchanged since) | `make reset-xcheck` |
+| registers whose next state matches the RTL | every register | @RTL@ | sign-off `rtl` |
 | placed setup slack, fast mode, SS | no worse than -47 ps | +8.2 ps | flow, detailed placement |
 | starting utilization | 53% | 52.995% | flow, floorplan |
 | die area | at most 29,500 um2 | 29,400.4 um2 | sign-off `goals` |
-| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | fast -26.7 ps at SS (30 endpoints): not met; slow and shift met | sign-off `slack` |
-| hold slack, every mode and corner | at least 0 | -3.0 ps at FF (4 endpoints); shift -106.5 ps at SS from the register port inputs, -0.1 ps on `host_clk_south` at FF: not met | sign-off `slack` |
-| slew, capacitance, fanout | Liberty and SDC limits | 1 pin over 320 ps at SS (327 ps): not met | sign-off `electrical` |
-| `host_clk` skew, fast / slow rate | at most 80 ps | 52.7 / 52.7 ps | `make report-clock` |
-| `host_clk` insertion, fast / slow rate | at most 350 ps | 360.6 / 357.6 ps: not met | `make report-clock` |
-| clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | passed | sign-off `clocks` |
-| constraints read and no easier than the specification | sign-off `sdc` | passed | sign-off `sdc` |
-| SLVT share of instances | at most 28% | 5.4% | `make report-clock` |
-| utilization after routing | | 62.4% | `make report-clock` |
+| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | fast -18.9 ps at SS (38 endpoints): not met; slow and shift met | sign-off `slack` |
+| hold slack, every mode and corner | at least 0 | fast and slow met at every corner; shift -106.7 ps at SS from the register port inputs: not met | sign-off `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | 6 pins at FF over 320 ps by at most 1 ps (321.0 ps), none at SS: not met | sign-off `electrical` |
+| `host_clk` skew, fast / slow rate | at most 80 ps | 49.7 / 50.7 ps | `make report-clock` |
+| `host_clk` insertion, fast / slow rate | at most 350 ps | 357.4 / 355.3 ps: not met | `make report-clock` |
+| clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | @CLOCKS@ | sign-off `clocks` |
+| constraints read and no easier than the specification | sign-off `sdc` | @SDC@ | sign-off `sdc` |
+| SLVT share of instances | at most 28% | 5.6% | `make report-clock` |
+| utilization after routing | | 61.8% (78,621 instances) | `make report-clock` |
+| hold buffers | | 6,474 (472.0 um2), from 8,915 (649.9 um2) on run `final` | routed netlist |
 | global route overflow | none | 0 | flow, global route |
 | detailed route violations | none | 0 (router's own check and sign-off `routing`) | flow, detailed route |
-| DRC with the kit's deck | no class beyond a stock block's | passed | sign-off `drc` |
+| DRC with the kit's deck | no class beyond a stock block's | @DRC@ | sign-off `drc` |
 | LVS | clean | passed | sign-off `lvs` |
-| static IR drop on the workload | at most 3% | 2.51% (17.6 mV) on VDD | sign-off `ir` |
-| power on the workload, TT | | 77.54 mW | sign-off `power` |
-| scan shift through all 16 chains | every bit | 16 chains passed, 1,052 cycles | `make scan-shift` |
+| static IR drop on the workload | at most 3% | @IR@ | sign-off `ir` |
+| power on the workload, TT | | @POWER@ | sign-off `power` |
+| scan shift through all 16 chains | every bit | 16 chains passed, 1,052 cycles, chains ordered by clock leaf | `make scan-shift` |
 
 ## Status
 
-pdma is not signed off. The whole sign-off of run `final` ended SIGNOFF OPEN:
-27 checks passed, `slack` and `electrical` are open with their misses in
+pdma is not signed off. The whole sign-off of run `release` ended
+@VERDICT@, with `slack` and `electrical` open under their misses in
 `signoff/pending` beside the project's own (`host_clk` insertion and the
-gate-level rate switch), and `frozen`, `antenna`, `levels`, `faults` and
-`record` had nothing to judge.
+gate-level rate switch).
 
 Closed: the specification, the interface specification, the integration
 notes and the review record; the Murphi models, with the allocator as built;
 the whole RTL at full size, with two changes after freeze; the
 self-checking testbench with 12 runs, which pass on the RTL and on the
 synthesized and routed netlists; constraints for the three modes; the flow
-to GDS with its own floorplan, pin, power-grid, scan swap and stitch, clock
-tree, route and ECO scripts; a routed and streamed layout of the current RTL
-(run `final`) with no router violation, DRC and LVS clean, on which the whole
-sign-off has run in all three modes; the `rtl` check, with register names
-kept through synthesis; static IR drop with 0.49% of margin; the scan shift
-simulation and the four-state reset check; the hand-off views; the CI path.
+to GDS with its own floorplan, pin, power-grid, scan swap, stitch and
+ordering, clock tree, route and ECO scripts; a routed and streamed layout of
+the current RTL built in a clean checkout (run `release`) with no router
+violation, DRC and LVS clean, on which the whole sign-off has run in all
+three modes; hold in the fast and slow modes at every corner; the `rtl`
+check, with register names kept through synthesis; static IR drop; the scan
+shift simulation and the four-state reset check; the hand-off views; the CI
+path. The ECO's incremental route now converges (review row R29).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-* Setup in the fast mode at SS, -26.7 ps on 30 clock gate enables of the
-  allocator engines (from -51.7 ps on run `fix`).
-* Hold at FF, -3.0 ps on 4 endpoints, and in shift the register port inputs
-  (-106.5 ps at SS), whose flip-flops take `scan_clk` from a host tap in
-  shift, and `host_clk_south` (-0.1 ps at FF).
-* Slew, 1 pin at 327 ps against 320 ps at SS.
-* `host_clk` insertion, 360.6 ps against 350 ps after three attempts (from
+* Setup in the fast mode at SS, -18.9 ps on 38 clock gate enables of the
+  allocator engines (from -26.7 ps on run `final` and -51.7 ps on run
+  `fix`).
+* Hold in shift, -106.7 ps at SS from the register port inputs, whose
+  flip-flops take `scan_clk` from a host tap in shift while the flow repairs
+  them on their own `cfg_clk` tree.
+* Slew, 6 pins at FF by at most 1 ps.
+* `host_clk` insertion, 357.4 ps against 350 ps after three attempts (from
   408.0 ps).
-* The shortest `host_clk` phase at the ports with SDF delays, 445.3 ps
+* The shortest `host_clk` phase at the ports with SDF delays, 445.4 ps
   against 470 ps, from duty-cycle distortion along the tree.
 
-The ECO (`make eco`) repairs the first three in its own timing: setup
-+9.8 ps and hold +8.0 ps, and its second session, tried on the routed
-database up to its placement, met shift hold at +3.2 ps. On
-run `final` its incremental route stopped on DRT-1231 at an unchanged
-flip-flop's scan enable pin, and the loop that should handle that stop
-failed for two faults of its own, fixed at commit d553be6. The ECO was started again with the fixed loop, at 4 threads beside the sign-off. Its route stopped at the same pin, and this time the loop read the pin from the log, removed the wires of that flip-flop's 5 nets and started a second attempt, which had not finished when these figures were committed. So the
-signed-off database is the routed one before the ECO, and no ECO database
-has been signed off. The scan chains were not reordered by clock leaf after
-the tree.
-
-`make signoff` itself has not run from a clean checkout in one piece: run
-`final` took its steps one by one, as stated above.
+The ECO (`make eco`) was meant to close the first three. On run `final` its
+route now converges (no DRT-1231, no router violation), but its repairs do not hold
+at sign-off: its sessions did not bar the dont-use cells (fixed, and seen
+in a rerun of its first repair step only), and a net that the ECO changes has no
+parasitics in its session, so the database after it signed off at -131.2 ps
+of setup, -50.2 ps of shift hold, 12 slew pins and 6 M6 spacing markers
+(SIGNOFF FAIL; run record "Closure of the routed layout, class by class").
+The signed-off database is therefore the routed one without the ECO, and
+`make signoff` signs that off unless `SIGNOFF_VARIANT=eco`. `make signoff`
+itself has not run in one piece: run `release` took its steps one by one, as
+stated above.
 
 ## RTL after freeze
 
@@ -126,8 +127,8 @@ failing test as its reason:
 | core | 332.802 x 82.89 um, 27,586.0 um2 (307 rows, 6,163 sites) |
 | die | 337.122 x 87.21 um, 29,400.4 um2 (goal at most 29,500) |
 | starting utilization | 52.995% |
-| scan chains | 16 of 971 or 972 flip-flops, 1 lockup latch |
-| instances after routing (`make report-clock`) | 81,061 |
+| scan chains | 16 of 971 or 972 flip-flops, 1 lockup latch, ordered by clock leaf after the tree |
+| instances after routing (`make report-clock`, run `release`) | 78,621 |
 
 The outline is the narrowest 307-row core on the site grid at which the
 synthesized area stays within the specification's 53% (specification, Area
@@ -163,23 +164,32 @@ and outline).
   comes back, and we found neither an input sequence that gives one nor a
   proof that none exists. The same arm in the cycle after a pop cannot be
   reached and is excluded from coverage with that argument.
-* The scan chains are stitched by location after global placement and not
-  reordered by clock leaf after the tree. Of the 8,915 hold buffers, 3,969
-  lead to a scan input and 2,713 to the input buffer of a port (counted
-  along each buffer chain in the routed netlist).
+* The scan chains are ordered by clock leaf after the tree, which took the
+  tree step's hold buffers from 8,674 to 6,376 on the same placement, but
+  the scan wire grew from 24.6 to 41.3 mm between cell centres (run record
+  "Scan chains ordered by clock leaf"). 1,250 scan inputs still stand behind
+  a hold buffer, most between two clock gate copies on one tap net, which
+  the ordering counts as different leaves.
 * The trunk and fishbone are three times the minimum width on M6 and M7, not
   double as the specification asks, because the kit's deck forbids a width
   that is an even multiple of the minimum there (M6.W.3, M7.W.3).
 * Sign-off's DRC draws 62 of the die's 306 windows in a run, so a rule broken
   only in the others can pass unseen.
 * No metal fill is drawn: the platform gives no fill configuration for ASAP7.
-* The ECO's clock path sizing tries every rate gate, mux and trunk, fishbone
-  and tap cell at larger sizes and kept none on run `final`, at a cost of
-  about 20 minutes of the ECO.
+* The ECO's repairs do not hold at sign-off. A net that the ECO changes has
+  no parasitics in its session (EST-0027), so on run `final` the session
+  read +9.8 ps of setup where sign-off of its routed database read
+  -131.2 ps, and the shift session missed the register port's hold misses
+  that sign-off finds (review rows R30 and R31). Its route converges: the
+  DRT-1231 stop came from kept wires ending on a routing window's edge over
+  a pin (R29).
+* The ECO's clock path sizing (`ECO_CLOCK_SIZING=1`) tried every rate gate,
+  mux and trunk, fishbone and tap cell at larger sizes and kept none on run
+  `final`.
 
 ## Hand-off views
 
-`make views RUN=final VARIANT=eco` writes the block's views into
+`make views RUN=release VARIANT=base` writes the block's views into
 `build/views`, and `make views-update` copies those that are committed into
 `views/`: the LEF abstract, the pin order, the constraints of each mode, and
 a Liberty timing model of the fast and slow modes at SS, TT and FF, each
@@ -188,7 +198,7 @@ written in a session of its own corner and read back against the block by
 commit, and `views/checksums.txt` gives their SHA-256. Sign-off's `rebuilt`
 check compares the committed views with those it finds built. The models
 carry only the latest clock-to-output of each output, so a parent's hold
-check against them is optimistic by up to 231 ps at SS, and they carry no
+check against them is optimistic by up to 233 ps at SS (run `release`), and they carry no
 OCV. The forwarded clocks carry no arcs. The constraints source the sign-off
 command's own `sdc.tcl`, which a parent needs too. Integration is described
 in the integration notes (doc/integration.rst).
@@ -207,8 +217,8 @@ signed off.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/$(RUN)` (default `base`), at `NUM_CORES` threads (default 8) |
-| `make eco` | the ECO on the routed database of `RUN`, into flow variant `eco`: repairs in the flow's constraints, hold in shift, incremental route, final report and GDS |
-| `make signoff` | the flow from a clean checkout to GDS, the ECO, the views, the whole sign-off of the ECO's database, and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level and the analyses. It fails if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco`, `make eco-route` | the ECO on the routed database of `RUN`, into flow variant `eco`: repairs in the flow's constraints, hold in shift, one incremental route of both, final report and GDS; `eco-route` starts again from the route |
+| `make signoff` | the flow from a clean checkout to GDS, the views, the whole sign-off of the routed database (with `SIGNOFF_VARIANT=eco`, of the ECO's database after the ECO), and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level and the analyses. It fails if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make report-place`, `make report-clock` | placed slack; the clock report of the final database (`VARIANT=eco` for the ECO's) |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation of the final netlist (`VARIANT=eco` for the ECO's); the four-state reset check |
 | `make rate-switch-gate` | the rate switch of the routed clock cone with SDF delays at SS and FF, in Icarus |
