@@ -7,27 +7,31 @@ takes every fix below through routing in one run, on the RTL with the
 power-up and ring read fixes: synthesis and floorplan at commit b9d716b with
 the power grid of a7e2da7, then ``make finish`` at 10 threads from an empty
 build folder (2 hours 23 minutes), the ECO, and the whole sign-off of the
-routed database (``build/signoff/full``). Run ``close`` had taken the same
+routed database (``build/signoff/full``). Run ``release`` repeats run
+``final`` in a clean checkout with the scan chains ordered by clock leaf
+after the tree (see Hold buffers), and its routed database is the one signed
+off last. Run ``close`` had taken the same
 flow on the RTL before the ring read fix up to its second detailed route
 iteration when its machine was shut down, and its figures below are those
 of its clock tree and global route.
 
-==================================  =====================  =====================
-item                                ``fix`` after its ECO  ``final`` before ECO
-==================================  =====================  =====================
-setup, fast at SS                   -51.7 ps, 38           -26.7 ps, 30
-                                    endpoints              endpoints
-hold at FF                          -2.3 ps, 1 endpoint    -3.0 ps, 4 endpoints
-hold in shift, worst corner         -63.7 ps (SS)          -106.5 ps (SS)
-slew over 320 ps at SS              16 pins (426.7 ps)     1 pin (327 ps)
-``rtl``: registers that differ      722 of 16,138          none, check passes
-``host_clk`` insertion, fast at SS  408.0 ps               360.6 ps
-``host_clk`` skew                   59.5 ps                52.7 ps
-hold buffers                        12,669                 8,915 (649.9 um2)
-instances                           87,210                 81,061
-static IR drop, VDD                 2.92%                  2.51%
-power on the workload, TT           75.0 mW                77.54 mW
-==================================  =====================  =====================
+==================================  =====================  =====================  =====================
+item                                ``fix`` after its ECO  ``final`` before ECO   ``release``
+==================================  =====================  =====================  =====================
+setup, fast at SS                   -51.7 ps, 38           -26.7 ps, 30           -18.9 ps, 38
+                                    endpoints              endpoints              endpoints
+hold at FF                          -2.3 ps, 1 endpoint    -3.0 ps, 4 endpoints   met
+hold in shift, worst corner         -63.7 ps (SS)          -106.5 ps (SS)         -106.7 ps (SS)
+slew over 320 ps                    16 pins at SS          1 pin at SS (327 ps)   6 pins at FF
+                                    (426.7 ps)                                    (321.0 ps)
+``rtl``: registers that differ      722 of 16,138          none, check passes     none, check passes
+``host_clk`` insertion, fast at SS  408.0 ps               360.6 ps               357.4 ps
+``host_clk`` skew                   59.5 ps                52.7 ps                49.7 ps
+hold buffers                        12,669                 8,915 (649.9 um2)      6,474 (472.0 um2)
+instances                           87,210                 81,061                 78,621
+static IR drop, VDD                 2.92%                  2.51%                  2.59%
+power on the workload, TT           75.0 mW                77.54 mW               77.49 mW
+==================================  =====================  =====================  =====================
 
 Register names (``rtl``)
 ------------------------
@@ -109,12 +113,19 @@ global route 241 more, 8,915 in all (649.9 um2) against 12,669 on run
 on run ``fix`` after its ECO. The clock network rose from 9.11 to 11.58 mW
 with the 1,454 gate copies at the leaves, while flip-flops (10.32 mW) and
 logic (4.94 mW) stayed within 0.1 mW, so the fewer hold buffers show in area
-more than in power. The scan chains are still stitched by location after
-global placement and were not reordered by clock leaf after the tree, so
-that step was not run. Followed along each chain of hold buffers in the
+more than in power. Followed along each chain of hold buffers in the
 routed netlist, 3,969 of the 8,915 lead to a scan input, 2,713 to a port's
 input buffer, 1,115 to a flip-flop's D pin and the rest to other cells,
 output ports and macros.
+
+The scan chains are now ordered by clock leaf after the tree (run record
+"Scan chains ordered by clock leaf"). Run ``release`` takes that through
+routing on the same synthesized netlist and placement: the tree step
+inserted 6,376 hold buffers and global route 98 more, 6,474 in all
+(472.0 um2, counted by cell in the routed netlist) against 8,915
+(649.9 um2). The scan wire grew from 24.6 to 41.3 mm between cell centres and
+the routed wire from 605,041 to 616,556 um; power on the workload is in the
+table at the top.
 
 ``host_clk`` insertion
 ----------------------

@@ -21,8 +21,9 @@ Every layout figure below comes from run `release`, built at 10 threads in a
 clean checkout: synthesis, floorplan and placement at commit 1b1b080, and the
 clock tree, routing and GDS at commit 0028693, which adds only the scan
 ordering by clock leaf after the tree (`make finish RUN=release
-NUM_CORES=10`; the netlist of synthesis is identical to run `final`'s, and
-every stage before the tree is the same as there). Its routed database was
+NUM_CORES=10`; its synthesized netlist has the same checksum as run
+`final`'s, and its placement the same legalized wire length, 461,760.2 um,
+and slack, +8.16 ps). Its routed database was
 signed off whole with `signoff run signoff/pdma.toml -D run=release -D
 variant=base -j 10 --record --out build/signoff/full` after `make views`,
 which also gives `runs/signoff.csv`; the project's own scripts ran on the
@@ -38,10 +39,10 @@ runs are those of `design.json`, and the last column names the check.
 | shortest `host_clk` phase over five switches each way, RTL | at least 470 ps | 470 ps | bench `+test=rate_switch` |
 | shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 445.4 ps low at SS, 459.5 ps at FF: not met | `make rate-switch-gate` |
 | RTL lines / branches covered | 90% / 90% | 100% / 99.83% | sign-off `coverage` |
-| mutants caught, all modules / control | 85% / 70% | @MUTANTS@ | sign-off `mutants` |
+| mutants caught, all modules / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20) | sign-off `mutants` |
 | bench on the synthesized and routed netlists | every run passes | 24 of 24 | sign-off `gatesim` |
 | no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed from the starts `running` and `stopped` (RTL unchanged since) | `make reset-xcheck` |
-| registers whose next state matches the RTL | every register | @RTL@ | sign-off `rtl` |
+| registers whose next state matches the RTL | every register | passed (3 of 50,256 compare points rest on 20,000 random cycles, not a proof) | sign-off `rtl` |
 | placed setup slack, fast mode, SS | no worse than -47 ps | +8.2 ps | flow, detailed placement |
 | starting utilization | 53% | 52.995% | flow, floorplan |
 | die area | at most 29,500 um2 | 29,400.4 um2 | sign-off `goals` |
@@ -50,25 +51,26 @@ runs are those of `design.json`, and the last column names the check.
 | slew, capacitance, fanout | Liberty and SDC limits | 6 pins at FF over 320 ps by at most 1 ps (321.0 ps), none at SS: not met | sign-off `electrical` |
 | `host_clk` skew, fast / slow rate | at most 80 ps | 49.7 / 50.7 ps | `make report-clock` |
 | `host_clk` insertion, fast / slow rate | at most 350 ps | 357.4 / 355.3 ps: not met | `make report-clock` |
-| clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | @CLOCKS@ | sign-off `clocks` |
-| constraints read and no easier than the specification | sign-off `sdc` | @SDC@ | sign-off `sdc` |
+| clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | passed | sign-off `clocks` |
+| constraints read and no easier than the specification | sign-off `sdc` | passed | sign-off `sdc` |
 | SLVT share of instances | at most 28% | 5.6% | `make report-clock` |
 | utilization after routing | | 61.8% (78,621 instances) | `make report-clock` |
 | hold buffers | | 6,474 (472.0 um2), from 8,915 (649.9 um2) on run `final` | routed netlist |
 | global route overflow | none | 0 | flow, global route |
 | detailed route violations | none | 0 (router's own check and sign-off `routing`) | flow, detailed route |
-| DRC with the kit's deck | no class beyond a stock block's | @DRC@ | sign-off `drc` |
+| DRC with the kit's deck | no class beyond a stock block's | passed | sign-off `drc` |
 | LVS | clean | passed | sign-off `lvs` |
-| static IR drop on the workload | at most 3% | @IR@ | sign-off `ir` |
-| power on the workload, TT | | @POWER@ | sign-off `power` |
+| static IR drop on the workload | at most 3% | 2.59% (18.1 mV) on VDD | sign-off `ir` |
+| power on the workload, TT | | 77.49 mW | sign-off `power` |
 | scan shift through all 16 chains | every bit | 16 chains passed, 1,052 cycles, chains ordered by clock leaf | `make scan-shift` |
 
 ## Status
 
 pdma is not signed off. The whole sign-off of run `release` ended
-@VERDICT@, with `slack` and `electrical` open under their misses in
+SIGNOFF OPEN: 27 checks passed, with `slack` and `electrical` open under their misses in
 `signoff/pending` beside the project's own (`host_clk` insertion and the
-gate-level rate switch).
+gate-level rate switch), and `frozen`, `antenna`, `levels`, `faults` and
+`record` had nothing to judge.
 
 Closed: the specification, the interface specification, the integration
 notes and the review record; the Murphi models, with the allocator as built;
