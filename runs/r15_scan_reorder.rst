@@ -166,10 +166,14 @@ The simulation took 252 s.
 Not done
 --------
 
-Run ``reorder`` stops at the tree step. It was not routed, so the hold
-buffers that global route adds (241 on run ``final``), the routed length of
-the longer chains and their effect on congestion are unknown, and no
-sign-off was run on it. Shift hold was not checked at this step. The
+Run ``reorder`` stops at the tree step. Run ``release`` later took the
+same ordering through routing in a clean checkout (run record "Closure of
+the routed layout, class by class"): global route added 98 hold buffers
+(241 on run ``final``), 6,474 in all, with no overflow, the routed wire grew
+from 605,041 to 616,556 um, detailed route ended with no violation, the
+scan shift simulation passed on its routed netlist, and its whole sign-off
+gave the same shift hold miss as run ``final`` (-106.7 ps at SS, at the
+register port inputs, not at scan inputs). The
 floorplan check in CI reads the placed database, which still holds the
 stitch's order, so it does not see the reordered chains.
 
