@@ -131,4 +131,8 @@ if {![info exists ::scan_en_free]} {
   set_false_path -hold -from [get_ports host_rst_n]
 }
 set_max_delay 5000 -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports cfg_rst_n]
+# The flow's constraints keep the hold from cfg_rst_n that shift times, so
+# that the flow repairs it.
+if {![info exists ::scan_en_free]} {
+  set_false_path -hold -from [get_ports cfg_rst_n]
+}

@@ -303,6 +303,71 @@ foreach port_name {host_clk_north host_clk_south} {
 }
 estimate_parasitics -placement
 
+# Scan clock of the cfg_clk tree
+# In shift the register port's flip-flops take scan_clk through the cfg_clk
+# test mux, whose scan input the pre-tree script hung on the nearest tap.
+# Below a tap's local tree and then the cfg_clk tree, they took it about
+# 160 ps after the mean host register arrival on run release, and every
+# input and every crossing from the host tree into them missed hold in shift
+# (-106.7 ps at SS from cfg_rst_n, -19 ps at FF from the acknowledge data).
+# The scan input moves to the ungated host tree net, driven within 60 um of
+# the mux, whose arrival plus the cfg_clk tree below the mux input (cfg_clk's
+# mean register arrival less its arrival at the mux input) comes nearest the
+# mean host register arrival; of two equally near, the later, since the flow
+# repairs the register port inputs as shift times them (pdma_flow.sdc) but
+# not the crossings out of these flip-flops.
+set cfg_mux [$block findInst u_clocks.u_cfg_test_mux.u_mux]
+if {$cfg_mux eq "NULL"} {
+  error "cfg_clk test mux not found"
+}
+set cfg_scan_pin {}
+set cfg_clock_pin {}
+foreach iterm [$cfg_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[lsearch -exact $host_tree [$iterm getNet]] >= 0} {
+    lappend cfg_scan_pin $iterm
+  } elseif {[arrival_at [sta_pin $iterm] cfg_clk] ne ""} {
+    lappend cfg_clock_pin $iterm
+  }
+}
+if {[llength $cfg_scan_pin] != 1 || [llength $cfg_clock_pin] != 1} {
+  error "expected one host tree input and one cfg_clk input on the cfg_clk test mux"
+}
+set cfg_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] cfg_clk] {
+  lappend cfg_times [sta::time_sta_ui [dict get $corners slow]]
+}
+set cfg_mean [expr {[tcl::mathop::+ {*}$cfg_times] / [llength $cfg_times]}]
+set cfg_below [expr {$cfg_mean - [arrival_at [sta_pin $cfg_clock_pin] cfg_clk]}]
+set cfg_target [expr {$mean_arrival - $cfg_below}]
+lassign [centre_of [$cfg_mux getBBox]] mux_x mux_y
+set ranked {}
+foreach net $host_tree {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [centre_of [[$driver getInst] getBBox]] x y
+  set time [arrival_at [sta_pin $driver] host_clk]
+  if {$time ne "" && abs($x - $mux_x) + abs($y - $mux_y) < 60} {
+    lappend ranked [list [expr {abs($time - $cfg_target)}] [expr {-$time}] $net $time]
+  }
+}
+if {![llength $ranked]} {
+  error "no ungated host tree net within 60 um of the cfg_clk test mux"
+}
+lassign [lindex [lsort -real -index 0 [lsort -real -index 1 $ranked]] 0] score minus net time
+set cfg_old_net [$cfg_scan_pin getNet]
+$cfg_scan_pin disconnect
+$cfg_scan_pin connect $net
+estimate_parasitics -placement
+set cfg_scan_time [arrival_at [sta_pin $cfg_scan_pin] host_clk]
+puts [format "cfg_clk test mux scan input: from %s to %s, at %.1f ps; cfg_clk tree below the mux input %.1f ps, so the register port takes scan_clk at about %.1f ps against the mean %.1f ps" \
+  [$cfg_old_net getName] [$net getName] $cfg_scan_time $cfg_below \
+  [expr {$cfg_scan_time + $cfg_below}] $mean_arrival]
+
 # Scan order by clock leaf
 # The stitch ordered the chains by location, before the tree was built. Each
 # scan input now takes a flip-flop on its own leaf where the chain allows, so
@@ -315,6 +380,13 @@ source $::env(SCRIPTS_HOME)/scan_reorder.tcl
 set ::clock_tree_built 1
 source $::env(PDMA_SDC)
 estimate_parasitics -placement
+# Setup margin after the tree and after global routing (also set by the
+# global route hook). On run release the worst clock gate enable path left
+# global routing at +20.0 ps, the flow's margin then, and signed off at
+# -18.9 ps: routing and extraction took 39 ps from it, mostly on the long
+# enable nets to the gate copies. The repairs from the tree on aim 40 ps
+# beyond the limit; synthesis to placement keep the flow's 20 ps.
+set ::env(SETUP_SLACK_MARGIN) 40
 repair_timing_helper
 detailed_placement
 check_placement -verbose
