@@ -119,20 +119,19 @@ report-clock:
 	  ODB=$(CLOCK_ODB)
 	@grep -E "PASS|MISS|FAIL" $(FLOW_LOGS)/report_clock.log
 
-# The whole flow to GDS, the whole sign-off of its final database, the
+# The whole flow to GDS, the ECO on the routed database, the whole sign-off
+# of the ECO's database with its figures written to runs/signoff.csv, the
 # project's own checks and the analyses, outside CI. Every check runs, and
-# the target fails if any of them failed. The ECO's repairs do not yet hold
-# at sign-off (run record "Closure of the routed layout, class by class"), so
-# the database signed off is the routed one (SIGNOFF_VARIANT=base) unless
-# SIGNOFF_VARIANT=eco asks for the ECO first.
-SIGNOFF_VARIANT ?= base
+# the target fails if any of them failed. SIGNOFF_VARIANT=base signs off the
+# routed database without the ECO.
+SIGNOFF_VARIANT ?= eco
 signoff:
 	$(ORFS) finish
 	if [ "$(SIGNOFF_VARIANT)" = eco ]; then $(MAKE) eco; fi
 	status=0; \
 	$(MAKE) -j6 views VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=2 || status=1; \
 	$(MAKE) views-update VARIANT=$(SIGNOFF_VARIANT) || status=1; \
-	signoff run signoff/pdma.toml -D run=$(RUN) -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/pdma.toml -D run=$(RUN) -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --record --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) scan-shift VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) report-clock VARIANT=$(SIGNOFF_VARIANT) || status=1; \

@@ -20,7 +20,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # repairs change loses them and has no wire at all (EST-0027), which made
 # the first ECO of run final read +9.8 ps of setup where sign-off read
 # -131 ps. Placement estimates under the extraction were tried and stop
-# repair_design (EST-0104, inconsistent parasitics state); that is open.
+# repair_design (EST-0104, inconsistent parasitics state). So the repairs
+# below keep every net's pins where they can: slew and setup by sizing.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_input.spef
 }
@@ -149,14 +150,128 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 puts "clock pin slew: $resized_clock clock buffers made BUFx8"
 
-# Repair at both corners
-# Slew first, then setup, then hold. The hold margin covers the port paths
-# that the shift mode times against a slightly earlier mean arrival (7 ps
-# against 2 ps of miss at FF in run fix).
-repair_design -slew_margin 10 -cap_margin 10
-report_state "after repair_design"
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Repair at both corners, by sizing
+# The routed parasitics hold for every net whose pins stay the same, so a
+# cell that changes size or threshold flavour is timed here as sign-off
+# times it. A new net has no parasitics in this session (EST-0027): the
+# first ECO of run final buffered and cloned on such nets, read +9.8 ps of
+# setup and signed off at -131.2 ps. Slew and setup are therefore repaired
+# by sizing alone, and only hold, whose new buffers read less delay here
+# than they have, adds cells.
+source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
+
+# Slew: the driver of every pin over 90% of the 320 ps limit at either
+# corner moves one size up its family and threshold flavour, a round at a
+# time, for at most four rounds.
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  set text [with_output_to_variable report {
+    report_check_types -max_slew -violators -no_line_splits
+  }]
+  set_max_transition 320 [current_design]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unparsed slew report line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A dont-use pattern that the present cell matches bars nothing of its own
+# family: a scan flip-flop (SDF*, barred so that repairs add none) may still
+# move up a size.
+proc dont_use {name {present ""}} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name] && ![string match $pattern $present]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc drive_of {name} {
+  if {![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family drive fast vt]} {
+    return {}
+  }
+  return [list $family $drive $vt]
+}
+
+proc mterm_names {master} {
+  return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+}
+
+# The next larger cell of the family and flavour with the same pins
+proc next_size {name} {
+  lassign [drive_of $name] family drive vt
+  if {$family eq ""} {
+    return {}
+  }
+  set db [ord::get_db]
+  set pins [mterm_names [$db findMaster $name]]
+  set best {}
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      set candidate [$master getName]
+      lassign [drive_of $candidate] other size flavour
+      if {$other ne $family || $flavour ne $vt || $size <= $drive || [dont_use $candidate $name]
+          || [mterm_names $master] ne $pins} {
+        continue
+      }
+      if {![llength $best] || $size < [lindex $best 0]} {
+        set best [list $size $candidate]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+set upsized 0
+for {set round 1} {$round <= 4} {incr round} {
+  set violators [slew_violators 288]
+  if {![llength $violators]} {
+    break
+  }
+  set drivers {}
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set changed 0
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set larger [next_size $master]
+    if {$larger eq ""} {
+      puts "slew: $name ($master) has no larger size"
+      continue
+    }
+    replace_cell [get_cells $name] $larger
+    incr changed
+  }
+  incr upsized $changed
+  puts "slew round $round: [llength $violators] pins over 288 ps, $changed drivers upsized"
+  if {!$changed} {
+    break
+  }
+}
+puts "slew: $upsized drivers upsized, [llength [slew_violators 288]] pins left over 288 ps, [llength [slew_violators 320]] over 320 ps"
+report_state "after slew sizing"
+
+# Setup: sizing and threshold flavour only
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_pin_swap -skip_buffer_removal
 report_state "after setup repair"
+
+# Hold
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 report_state "after hold repair"
 
@@ -167,7 +282,6 @@ report_state "after hold repair"
 # resized cell keeps a site free on each side: abutting a locked neighbour,
 # one left that neighbour's scan enable pin without an access point
 # (DRT-1231).
-source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 set movable {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
