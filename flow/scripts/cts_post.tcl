@@ -384,10 +384,16 @@ estimate_parasitics -placement
 # global route hook). On run release the worst clock gate enable path left
 # global routing at +20.0 ps, the flow's margin then, and signed off at
 # -18.9 ps: routing and extraction took 39 ps from it, mostly on the long
-# enable nets to the gate copies. The repairs from the tree on aim 40 ps
-# beyond the limit; synthesis to placement keep the flow's 20 ps.
+# enable nets to the gate copies. The setup repairs from the tree on aim
+# 40 ps beyond the limit; synthesis to placement keep the flow's 20 ps. Hold
+# repair adds no delay that leaves a path less setup slack than its setup
+# margin, and with 40 ps it left scan inputs of clock leaves that the hold
+# margin needed unrepaired (u_regs.counter[4][0] SI at -28.8 ps, on run
+# release's placement), so it runs on its own with the flow's 20 ps.
 set ::env(SETUP_SLACK_MARGIN) 40
-repair_timing_helper
+repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) 20
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -266,6 +266,14 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "slew: $upsized drivers upsized, [llength [slew_violators 288]] pins left over 288 ps, [llength [slew_violators 320]] over 320 ps"
 report_state "after slew sizing"
 
+# repair_timing swaps masters through the global router's callbacks, which
+# only repair_design sets up in this session: without it the first swap
+# crashed (signal 11 in grt::GlobalRouter::addDirtyNet, on run release).
+# With no margin it finds nothing left after the sizing above, or buffers
+# only the nets that sizing could not bring under the limit.
+repair_design -slew_margin 0 -cap_margin 0
+report_state "after repair_design"
+
 # Setup: sizing and threshold flavour only
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal
