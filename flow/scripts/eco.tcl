@@ -160,6 +160,14 @@ puts "clock pin slew: $resized_clock clock buffers made BUFx8"
 # than they have, adds cells.
 source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 
+# The resizer's master swaps call back into the global router, whose nets
+# this session has not loaded: on run release the first swap of
+# repair_timing crashed (signal 11 in grt::GlobalRouter::addDirtyNet) unless
+# something had inserted a buffer before. The global router is set up on the
+# routed database first (a few seconds; the wires stay as routed).
+source $::env(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
+global_route -congestion_iterations 30
+
 # Slew: the driver of every pin over 90% of the 320 ps limit at either
 # corner moves one size up its family and threshold flavour, a round at a
 # time, for at most four rounds.
@@ -266,11 +274,7 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "slew: $upsized drivers upsized, [llength [slew_violators 288]] pins left over 288 ps, [llength [slew_violators 320]] over 320 ps"
 report_state "after slew sizing"
 
-# repair_timing swaps masters through the global router's callbacks, which
-# only repair_design sets up in this session: without it the first swap
-# crashed (signal 11 in grt::GlobalRouter::addDirtyNet, on run release).
-# With no margin it finds nothing left after the sizing above, or buffers
-# only the nets that sizing could not bring under the limit.
+# What sizing could not bring under the limit itself is buffered.
 repair_design -slew_margin 0 -cap_margin 0
 report_state "after repair_design"
 

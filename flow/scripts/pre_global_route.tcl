@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment M6-M7 0.10
 # from the worst clock gate enable path on run release, then hold on its own
 # with the flow's 20 ps as the setup slack that it may not take. The stage
 # script calls the helper once, without arguments, for both.
-if {[info commands ::pdma_stage_repair_timing] eq ""} {
+if {[info commands ::repair_timing_helper] ne "" && [info commands ::pdma_stage_repair_timing] eq ""} {
   rename ::repair_timing_helper ::pdma_stage_repair_timing
   proc ::repair_timing_helper {args} {
     if {[llength $args]} {
