@@ -83,24 +83,30 @@ picture:
 # constraints (flow/scripts/eco.tcl), hold in shift
 # (flow/scripts/eco_shift.tcl), then one incremental route of both
 # (flow/scripts/eco_route_run.tcl). eco-route starts again from the route.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/pdma/eco
+# ECO_FROM and ECO_VARIANT name the variant it starts from and the one it
+# writes, so that `make eco ECO_FROM=eco ECO_VARIANT=eco2` repairs what the
+# first pass's route took back.
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_INPUT = $(FLOW_WORK)/results/asap7/pdma/$(ECO_FROM)
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/pdma/$(ECO_VARIANT)
 eco:
 	mkdir -p $(ECO_RESULTS)
-	cp $(ROUTE_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_input.odb
-	cp $(ROUTE_RESULTS)/6_final.spef $(ECO_RESULTS)/eco_input.spef
-	cp $(ROUTE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(ROUTE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	cp $(ECO_INPUT)/6_final.odb $(ECO_RESULTS)/eco_input.odb
+	cp $(ECO_INPUT)/6_final.spef $(ECO_RESULTS)/eco_input.spef
+	cp $(firstword $(wildcard $(ECO_INPUT)/6_final.sdc) $(ECO_INPUT)/6_1_fill.sdc) $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_INPUT)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_placed.odb \
 	  $(ECO_RESULTS)/eco_shift_placed.odb $(ECO_RESULTS)/eco_before.tcl
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
 	$(MAKE) eco-route
 
 eco-route:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco_route_run.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/scripts/eco_route_run.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Fast-mode slack of the placed database, into the run's logs
 report-place:
