@@ -4,7 +4,7 @@ Foamflower-PDMA design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets, and the fixes below are now in the specification.
 R15 to R17 came from a second reading of the fixed plan, and each of their
-failing cases held against it. R18 to R32 are faults found later, by the
+failing cases held against it. R18 to R36 are faults found later, by the
 bench, the gate-level runs, the model of the allocator as built and the
 sign-off of the routed layout, each with the test or run that covers it. The cases were worked with the 16 engines of the
 plan. They hold in the same way with the 8 engines now built, and the bench
@@ -351,5 +351,73 @@ runs them at that count.
      - run ``reorder`` at the tree step: 6,376 hold buffers; run
        ``release`` through routing
 
+   * - R33
+     - In shift the register port took ``scan_clk`` through the ``cfg_clk``
+       test mux from a leaf of the nearest tap and then the whole
+       ``cfg_clk`` tree, about 160 ps after the host registers, so its
+       inputs and the crossings into it from the host tree missed hold
+       (-106.7 ps at SS on run ``release``). The flow, which times the fast
+       mode, never saw those paths.
+     - high
+     - After the tree the mux's scan input moves to the host tree net whose
+       arrival brings the register port nearest the mean host arrival, and
+       the flow's constraints hold the register port inputs as shift times
+       them (run record "Register port scan clock, setup margin and a
+       sizing ECO").
+     - run ``r16``: the register port takes ``scan_clk`` 9 ps after the
+       mean host arrival; shift hold met at SS and TT, -0.4 ps at FF (R37)
+   * - R34
+     - Detailed routing and extraction took 39 ps on run ``release`` from
+       the clock gate enable paths that global routing had left at its 20 ps
+       margin.
+     - medium
+     - The setup repairs from the tree on aim 40 ps beyond the limit, and
+       hold repair runs on its own with 20 ps, since a 40 ps guard left a
+       scan input's hold short.
+     - run ``r16``: +40.3 ps at global route, -25.0 ps after routing and
+       extraction, met at sign-off after the ECO's sizing (listed as a
+       weakness: the loss grew to 65 ps)
+   * - R35
+     - The ECO's sessions crashed in the global router's callback on the
+       first master swap of ``repair_timing`` (signal 11 in
+       ``grt::GlobalRouter::addDirtyNet``) unless a buffer had been inserted
+       before.
+     - high
+     - The ECO sets up the global router on the routed database before its
+       repairs.
+     - ``make eco`` on a copy of run ``release`` (run ``ecotest``) and on
+       run ``r16``: no crash
+   * - R36
+     - Cells that the ECO resizes move, and the nets that it routes again
+       can come out longer or on lower layers than the extracted wires that
+       its sizing was judged with: on run ``ecotest`` a clock gate enable
+       net went from 48.7 ps of wire and 180 ps of slew to 84.6 ps and
+       268 ps, and the path from +35.5 ps in the session to -24.2 ps at
+       sign-off.
+     - high
+     - Open. A second ECO pass repairs what the first pass's route took
+       (``make eco ECO_FROM=eco ECO_VARIANT=eco2``); on run ``ecotest`` it
+       read the -24.2 ps that sign-off read and sized it to +10.2 ps, and
+       was stopped before its route. ``make signoff`` runs one pass.
+     - run ``ecotest`` (listed); on run ``r16`` setup held after the ECO
+   * - R37
+     - Sign-off finds shift hold at FF 0.4 ps short where the ECO's shift
+       session reads +3.2 ps (run ``r16``). Suspected, not traced: the ECO
+       reads the flow's one extraction at both of its corners, where
+       sign-off extracts each corner, FF with minimum RC.
+     - medium
+     - Open. A session of the fast corner alone read +3.3 ps, so loading
+       both corners is not the cause.
+     - whole sign-off of run ``r16`` (listed)
+   * - R38
+     - The ECO's incremental detailed route left 6 M6 spacing markers
+       between a net it routed again and the 3x-wide trunk wire that it
+       kept, and reported none itself (run ``r16``; 21 on run ``ecotest``, 6
+       on run ``final``).
+     - high
+     - Open.
+     - sign-off ``routing`` of runs ``r16`` and ``ecotest`` (listed)
+
 All twelve bench runs pass on the RTL with both changes after freeze, and the
-whole sign-off has run on the routed database of run ``final``.
+whole sign-off has run on the databases of runs ``final``, ``release`` and
+``r16`` after its ECO.

@@ -9,9 +9,12 @@ registers is fixed in the interface specification. The figures here come from
 the routed database of run ``final`` (flow variant ``base``, before its ECO),
 and each names the run record it comes from; ``make analyses RUN=final
 VARIANT=base`` rebuilds those records. The database signed off last is that
-of run ``release``: the same RTL, synthesis and placement, with the scan
-chains ordered by clock leaf after the tree. The committed views and the
-open items below come from it.
+of run ``r16`` after its ECO, which ``make signoff`` built in one piece from a
+clean checkout: the same RTL, synthesis and placement, with the scan chains
+ordered by clock leaf after the tree, the register port's scan clock taken
+from the host tree point nearest the mean arrival, and the ECO's sizing. The
+committed views, the clock and scan figures and the open items below come
+from it.
 
 Clocks
 ------
@@ -245,29 +248,31 @@ scan input and opens every clock gate. The 128 flip-flops of the
 synchronizers and of the rate mux, which run on ``clk_g5`` and ``clk_g4``, are
 not scanned. Those two clocks need not run for the shift.
 
-The chains below are those that the stitch wrote for run ``final``; on run
-``release`` the order within each chain follows the clock leaves after the
-tree, with the same lengths, latch, first and last flip-flops. Each scan input is fed from the QN of the flip-flop before it, so a
-bit leaves a chain inverted once for every flip-flop: true from chains 0 to 7,
-inverted from chains 8 to 15.
+The chains below are those of runs ``release`` and ``r16`` (the same
+netlist and placement, so the same stitch); after the tree the order within
+each chain follows the clock leaves, with the same lengths, latch, first and
+last flip-flops. Each scan input is fed from the QN of the flip-flop before
+it, so a bit leaves a chain inverted once for every flip-flop: true from
+chains 0 to 13, inverted from chains 14 and 15.
 
 =========  ==========  ============  ==============  ====================================
 chains     flip-flops  shift cycles  lockup latches  note
 =========  ==========  ============  ==============  ====================================
-0 to 7     972 each    972           none
-8 to 12    971 each    971           none
-13         971         971           1               ends with the register port's 56
-                                                     ``cfg_clk`` flip-flops
-14, 15     971 each    971           none
-all 16     15,544                    1
+0 to 13    972 each    972           none
+14         971         971           1               the one tree change, between the
+                                                     register port's 56 ``cfg_clk``
+                                                     flip-flops and the host tree
+15         971         971           none
+all 16     15,550                    1
 =========  ==========  ============  ==============  ====================================
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and every
 ``scan_out`` is driven by a buffer beside the chain's last flip-flop. The scan
 ports have 30% of the ``scan_clk`` period as input and output delay in shift.
-The scan shift simulation of the routed netlists of runs ``final`` and
-``release`` passed on all 16 chains over 1,052 cycles. Shift setup is met at every corner, and shift hold is not (see
-Open items). Capture (``test_mode`` 1, ``scan_en`` 0) is not a mode of the
+The scan shift simulation of the routed netlists of runs ``final``,
+``release`` and ``r16`` passed on all 16 chains over 1,052 cycles. Shift
+setup is met at every corner, and shift hold at SS and TT; at FF it misses
+by 0.4 ps (see Open items). Capture (``test_mode`` 1, ``scan_en`` 0) is not a mode of the
 constraints, so its timing has not been analysed.
 
 Pins
@@ -339,21 +344,22 @@ and the drop of the chip's grid down to the M7 pins adds to it.
 Open items
 ----------
 
-The block is not signed off. The items below are open on the routed database
-of run ``release``, each with its figure from sign-off or from the project's
-scripts. The ECO's route converges, but its repairs do not hold at sign-off
-(review rows R30 and R31), so they stand as routed.
+The block is not signed off. The items below are open on the database of
+run ``r16`` after its ECO, which ``make signoff`` built in one piece from a
+clean checkout, each with its figure from sign-off or from the project's
+scripts.
 
 =====================================  ===============================  ==============================================
 item                                   figure                           cause and state
 =====================================  ===============================  ==============================================
-setup, fast mode at SS                 -18.9 ps, 38 endpoints           clock gate enables of the allocator engines
-hold in shift                          -106.7 ps at SS                  register port inputs (``cfg_rst_n``,
-                                                                        ``cfg_wdata``), whose flip-flops take
-                                                                        ``scan_clk`` from a host tap in shift
-slew                                   6 pins at FF, 321.0 ps           over 320 ps by at most 1 ps; none at SS
-``host_clk`` insertion                 357.4 ps fast, 355.3 ps slow     against 350 ps. The trunk and fishbone take
+hold in shift at FF                    -0.4 ps (``cfg_wdata[2]``),      the ECO's shift session reads +3.2 ps; it
+                                       -0.2 ps (``host_clk_south``      reads the flow's one extraction at both
+                                       output)                          corners, sign-off extracts FF with minimum RC
+                                                                        (suspected, not traced)
+routing                                6 M6 spacing markers             a net that the ECO routed again, against the
+                                                                        trunk's 3x-wide wire that it kept
+``host_clk`` insertion                 364.9 ps fast, 362.8 ps slow     against 350 ps. The trunk and fishbone take
                                                                         about 171 ps of a 130 ps budget.
-shortest ``host_clk`` phase at the     445.4 ps low at SS               against 470 ps. The tree's cells fall slower
+shortest ``host_clk`` phase at the     444.9 ps low at SS               against 470 ps. The tree's cells fall slower
 ports, gate level                                                       than they rise.
 =====================================  ===============================  ==============================================

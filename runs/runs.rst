@@ -73,6 +73,20 @@ release         8           global route            +20.0     0           +10.0 
 release         8           detailed route, GDS     -18.9     -0.26       met      n/a       0 / 0  78,621 instances, 61.8%,
                                                                                                     616,556 um of wire, 6,474
                                                                                                     hold buffers
+ecotest         8           ECO on release's        -24.2     n/a         n/a      n/a       0 / 21 sizing ECO: slew met; shift
+                            routed database                                                         hold -19.2 ps at FF; 21 M6
+                                                                                                    and M7 markers at the trunk
+r16             8           clock tree              +25.0     0           +8.8     n/a       n/a    6,394 hold buffers, register
+                                                                                                    port scan clock 9 ps after
+                                                                                                    the mean
+r16             8           global route            +40.3     0           +10.0    0         n/a    754,295 um of wire, 91 more
+                                                                                                    hold buffers
+r16             8           detailed route          -25.0     -0.22       -0.1     n/a       0      615,596 um of wire (ECO's
+                                                                                                    input)
+r16, ECO        8           ECO, GDS, sign-off      +9.3      0           -0.4     n/a       0 / 6  78,655 instances, 61.7%,
+                                                                                                    6,541 hold buffers; shift
+                                                                                                    hold -0.4 ps at FF; 6 M6
+                                                                                                    markers at the trunk
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock

@@ -1,4 +1,4 @@
-# pdma fast mode constraints, copied by make views from flow/constraints for run release, variant base
+# pdma fast mode constraints, copied by make views from flow/constraints for run r16, variant eco
 # pdma fast mode: host_clk runs from clk_g5
 source [file join [file dirname [info script]] pdma_common.tcl]
 
@@ -132,4 +132,8 @@ if {![info exists ::scan_en_free]} {
   set_false_path -hold -from [get_ports host_rst_n]
 }
 set_max_delay 5000 -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports cfg_rst_n]
+# The flow's constraints keep the hold from cfg_rst_n that shift times, so
+# that the flow repairs it.
+if {![info exists ::scan_en_free]} {
+  set_false_path -hold -from [get_ports cfg_rst_n]
+}

@@ -9,27 +9,29 @@ descriptor reads and packet reads, whose completions go down to the packet
 buffer. The block is implemented flat in ASAP7 at 1.0625 GHz (SS, 0.63 V,
 100 C) with OpenROAD-flow-scripts, with eight SRAM macros.
 
-![Routed layout of pdma, run release](doc/pictures/pdma_routed.png)
+![Routed layout of pdma, run r16](doc/pictures/pdma_routed.png)
 
-Routed layout (run `release`; `make picture RUN=release`): a 4:1 strip of
-337 x 87 um routed on M2 to M7, the receive side's ring, table and counter
-memories in the west, the tag memory and descriptor store in the east.
+Routed layout (run `r16` after its ECO; `make picture RUN=r16
+VARIANT=eco`): a 4:1 strip of 337 x 87 um routed on M2 to M7, the receive
+side's ring, table and counter memories in the west, the tag memory and
+descriptor store in the east.
 
 ## Targets and results
 
-Every layout figure below comes from run `release`, built at 10 threads in a
-clean checkout: synthesis, floorplan and placement at commit 1b1b080, and the
-clock tree, routing and GDS at commit 0028693, which adds only the scan
-ordering by clock leaf after the tree (`make finish RUN=release
-NUM_CORES=10`; its synthesized netlist has the same checksum as run
-`final`'s, and its placement the same legalized wire length, 461,760.2 um,
-and slack, +8.16 ps). Its routed database was
-signed off whole with `signoff run signoff/pdma.toml -D run=release -D
-variant=base -j 10 --record --out build/signoff/full` after `make views`,
-which also gives `runs/signoff.csv`; the project's own scripts ran on the
-same database. Between 0028693 and the commit of these figures only the ECO
-scripts, the `signoff` make target, the views and documents changed. Bench
-runs are those of `design.json`, and the last column names the check.
+Every layout figure below comes from run `r16`, built at 10 threads by
+`make signoff RUN=r16 NUM_CORES=10` in one piece from a clean checkout of
+commit a7ddce1: the flow to GDS, the ECO on the routed database, the
+hand-off views, the whole sign-off of the ECO's database (`signoff run
+signoff/pdma.toml -D run=r16 -D variant=eco -j 10 --record`, which wrote
+`runs/signoff.csv`) and the project's own scripts. Its checkout was moved
+forward between stages, to commit c1178e1 before the clock tree, b341b12
+before the ECO, and 3e95520 and then c971a1f during its views and sign-off;
+the commits between change only the tree, global route and ECO scripts,
+the `eco` make target and `signoff/pending` (run record "Register port scan
+clock, setup margin and a sizing ECO"). Its synthesized netlist and placement
+are run `release`'s (same checksum, legalized wire length 461,760.2 um and
+slack +8.16 ps). Bench runs are those of `design.json`, and the last column
+names the check.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -37,40 +39,45 @@ runs are those of `design.json`, and the last column names the check.
 | transmit throughput, 1,500-byte packets | at least 504 Gb/s | 525.0 Gb/s | bench `+test=workload` |
 | receive latency, first beat to write request | at most 7 cycles | 5 cycles | bench `+test=latency` |
 | shortest `host_clk` phase over five switches each way, RTL | at least 470 ps | 470 ps | bench `+test=rate_switch` |
-| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 445.4 ps low at SS, 459.5 ps at FF: not met | `make rate-switch-gate` |
+| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 444.9 ps low at SS, 458.6 ps at FF: not met | `make rate-switch-gate` |
 | RTL lines / branches covered | 90% / 90% | 100% / 99.83% | sign-off `coverage` |
-| mutants caught, all modules / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20) | sign-off `mutants` |
+| mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | sign-off `mutants` |
 | bench on the synthesized and routed netlists | every run passes | 24 of 24 | sign-off `gatesim` |
-| no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed from the starts `running` and `stopped` (RTL unchanged since) | `make reset-xcheck` |
-| registers whose next state matches the RTL | every register | passed (3 of 50,256 compare points rest on 20,000 random cycles, not a proof) | sign-off `rtl` |
+| no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed from the starts `running` and `stopped` | `make reset-xcheck` |
+| registers whose next state matches the RTL | every register | passed | sign-off `rtl` |
 | placed setup slack, fast mode, SS | no worse than -47 ps | +8.2 ps | flow, detailed placement |
 | starting utilization | 53% | 52.995% | flow, floorplan |
 | die area | at most 29,500 um2 | 29,400.4 um2 | sign-off `goals` |
-| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | fast -18.9 ps at SS (38 endpoints): not met; slow and shift met | sign-off `slack` |
-| hold slack, every mode and corner | at least 0 | fast and slow met at every corner; shift -106.7 ps at SS from the register port inputs: not met | sign-off `slack` |
-| slew, capacitance, fanout | Liberty and SDC limits | 6 pins at FF over 320 ps by at most 1 ps (321.0 ps), none at SS: not met | sign-off `electrical` |
-| `host_clk` skew, fast / slow rate | at most 80 ps | 49.7 / 50.7 ps | `make report-clock` |
-| `host_clk` insertion, fast / slow rate | at most 350 ps | 357.4 / 355.3 ps: not met | `make report-clock` |
+| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | +9.3 ps (fast at SS), slow and shift met | sign-off `slack` |
+| hold slack, every mode and corner | at least 0 | fast and slow met at every corner (worst +6.8 ps, fast at FF); shift met at SS (+8.4 ps) and TT (+3.0 ps), -0.4 ps at FF: not met | sign-off `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | passed at every corner | sign-off `electrical` |
+| `host_clk` skew, fast / slow rate | at most 80 ps | 55.0 / 56.0 ps | `make report-clock` |
+| `host_clk` insertion, fast / slow rate | at most 350 ps | 364.9 / 362.8 ps: not met | `make report-clock` |
 | clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | passed | sign-off `clocks` |
 | constraints read and no easier than the specification | sign-off `sdc` | passed | sign-off `sdc` |
-| SLVT share of instances | at most 28% | 5.6% | `make report-clock` |
-| utilization after routing | | 61.8% (78,621 instances) | `make report-clock` |
-| hold buffers | | 6,474 (472.0 um2), from 8,915 (649.9 um2) on run `final` | routed netlist |
+| SLVT share of instances | at most 28% | 5.8% | `make report-clock` |
+| utilization after routing | | 61.7% (78,655 instances) | `make report-clock` |
 | global route overflow | none | 0 | flow, global route |
-| detailed route violations | none | 0 (router's own check and sign-off `routing`) | flow, detailed route |
+| detailed route violations | none | 0 from the router, in the flow and in the ECO; sign-off `routing`: 6 M6 spacing markers against the trunk after the ECO: not met | flow, ECO, sign-off `routing` |
 | DRC with the kit's deck | no class beyond a stock block's | passed | sign-off `drc` |
 | LVS | clean | passed | sign-off `lvs` |
 | static IR drop on the workload | at most 3% | 2.59% (18.1 mV) on VDD | sign-off `ir` |
 | power on the workload, TT | | 77.49 mW | sign-off `power` |
-| scan shift through all 16 chains | every bit | 16 chains passed, 1,052 cycles, chains ordered by clock leaf | `make scan-shift` |
+| scan shift through all 16 chains | every bit | 16 chains passed, 1,052 cycles | `make scan-shift` |
+| hold buffers | | 6,541 (476.8 um2), 6,474 on run `release` | final netlist |
 
 ## Status
 
-pdma is not signed off. The whole sign-off of run `release` ended
-SIGNOFF OPEN: 27 checks passed, with `slack` and `electrical` open under their misses in
-`signoff/pending` beside the project's own (`host_clk` insertion and the
-gate-level rate switch), and `frozen`, `antenna`, `levels`, `faults` and
-`record` had nothing to judge.
+pdma is not signed off. The whole sign-off of run `r16` after its ECO ended
+SIGNOFF FAIL: 27 checks passed, `slack` open under its row in
+`signoff/pending` (shift hold at FF), and `routing` failed on 6 M6 spacing
+markers that the ECO's route left against the trunk. A routing check run on
+the same database while the views were built had found them, but they were
+listed in `signoff/pending` (commit c971a1f) only after the sign-off had
+read that file, so the verdict is FAIL and not OPEN. `frozen`, `antenna`,
+`levels`, `faults` and `record` had nothing to judge (`record` wrote
+`runs/signoff.csv`). The project's own misses (`host_clk` insertion and the
+gate-level rate switch) stand beside them in `signoff/pending`.
 
 Closed: the specification, the interface specification, the integration
 notes and the review record; the Murphi models, with the allocator as built;
@@ -78,39 +85,34 @@ the whole RTL at full size, with two changes after freeze; the
 self-checking testbench with 12 runs, which pass on the RTL and on the
 synthesized and routed netlists; constraints for the three modes; the flow
 to GDS with its own floorplan, pin, power-grid, scan swap, stitch and
-ordering, clock tree, route and ECO scripts; a routed and streamed layout of
-the current RTL built in a clean checkout (run `release`) with no router
-violation, DRC and LVS clean, on which the whole sign-off has run in all
-three modes; hold in the fast and slow modes at every corner; the `rtl`
-check, with register names kept through synthesis; static IR drop; the scan
-shift simulation and the four-state reset check; the hand-off views; the CI
-path. The ECO's incremental route now converges (review row R29).
+ordering, clock tree, route and ECO scripts; `make signoff` in one piece
+from a clean checkout with the ECO stage (run `r16`); setup in every mode at
+every corner, by the ECO's sizing; slew at every corner; hold in the fast
+and slow modes at every corner and in shift at SS and TT; the `rtl` check,
+with register names kept through synthesis; static IR drop; DRC and LVS; the
+scan shift simulation and the four-state reset check; the hand-off views;
+the CI path.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-* Setup in the fast mode at SS, -18.9 ps on 38 clock gate enables of the
-  allocator engines (from -26.7 ps on run `final` and -51.7 ps on run
-  `fix`).
-* Hold in shift, -106.7 ps at SS from the register port inputs, whose
-  flip-flops take `scan_clk` from a host tap in shift while the flow repairs
-  them on their own `cfg_clk` tree.
-* Slew, 6 pins at FF by at most 1 ps.
-* `host_clk` insertion, 357.4 ps against 350 ps after three attempts (from
-  408.0 ps).
-* The shortest `host_clk` phase at the ports with SDF delays, 445.4 ps
-  against 470 ps, from duty-cycle distortion along the tree.
-
-The ECO (`make eco`) was meant to close the first three. On run `final` its
-route now converges (no DRT-1231, no router violation), but its repairs do not hold
-at sign-off: its sessions did not bar the dont-use cells (fixed, and seen
-in a rerun of its first repair step only), and a net that the ECO changes has no
-parasitics in its session, so the database after it signed off at -131.2 ps
-of setup, -50.2 ps of shift hold, 12 slew pins and 6 M6 spacing markers
-(SIGNOFF FAIL; run record "Closure of the routed layout, class by class").
-The signed-off database is therefore the routed one without the ECO, and
-`make signoff` signs that off unless `SIGNOFF_VARIANT=eco`. `make signoff`
-itself has not run in one piece: run `release` took its steps one by one, as
-stated above.
+* Hold in shift at FF, -0.4 ps from `cfg_wdata[2]` into the register port
+  and -0.2 ps of output hold at `host_clk_south`. The ECO's shift session
+  read +3.2 ps at its worst endpoint. The suspected cause, not traced: the
+  ECO reads the flow's one extraction at both corners, where sign-off
+  extracts FF with minimum RC (review row R37). On run
+  `release` the shift misses were -106.7 ps at SS from the register port,
+  which took `scan_clk` about 160 ps after the host registers; after the tree
+  its scan clock now comes from the host tree point that brings it to the
+  mean (review row R33).
+* Routing, 6 M6 spacing markers between a net that the ECO routed again
+  and the 3x-wide trunk wire that it kept: the incremental route does not
+  hold a kept wide wire's spacing against new wires, and reported none
+  (review row R38).
+* `host_clk` insertion, 364.9 ps against 350 ps after three attempts
+  (357.4 ps on run `release`, 408.0 ps on run `fix`).
+* The shortest `host_clk` phase at the ports with SDF delays, 444.9 ps
+  against 470 ps, from duty-cycle distortion along the tree (467.5 ps
+  already at the rate mux output at SS).
 
 ## RTL after freeze
 
@@ -130,7 +132,7 @@ failing test as its reason:
 | die | 337.122 x 87.21 um, 29,400.4 um2 (goal at most 29,500) |
 | starting utilization | 52.995% |
 | scan chains | 16 of 971 or 972 flip-flops, 1 lockup latch, ordered by clock leaf after the tree |
-| instances after routing (`make report-clock`, run `release`) | 78,621 |
+| instances after routing (`make report-clock`, run `r16` after its ECO) | 78,655 |
 
 The outline is the narrowest 307-row core on the site grid at which the
 synthesized area stays within the specification's 53% (specification, Area
@@ -178,20 +180,27 @@ and outline).
 * Sign-off's DRC draws 62 of the die's 306 windows in a run, so a rule broken
   only in the others can pass unseen.
 * No metal fill is drawn: the platform gives no fill configuration for ASAP7.
-* The ECO's repairs do not hold at sign-off. A net that the ECO changes has
-  no parasitics in its session (EST-0027), so on run `final` the session
-  read +9.8 ps of setup where sign-off of its routed database read
-  -131.2 ps, and the shift session missed the register port's hold misses
-  that sign-off finds (review rows R30 and R31). Its route converges: the
-  DRT-1231 stop came from kept wires ending on a routing window's edge over
-  a pin (R29).
+* The ECO judges its sizing with the routed parasitics, but a cell that
+  changes footprint moves, and the nets that it routes again can come out
+  longer or on lower layers: on a trial on run `release`'s database an
+  enable net went from 48.7 to 84.6 ps of wire, and a path read +35.5 ps in
+  the session and -24.2 ps at sign-off (review row R36). On run `r16` setup
+  held. A second pass repairs what the route took (`make eco ECO_FROM=eco
+  ECO_VARIANT=eco2`); it was tried on that trial's database up to its
+  sizing, and `make signoff` runs one pass.
+* Each ECO pass also routes again the kept nets whose wire ends on a routing
+  window's edge over a pin (141 on run `r16`), to avoid DRT-1231 (review row
+  R29), and these are timed with their old wires too.
+* The routing margin of the flow's setup repairs does not bound the loss:
+  with 40 ps after global routing, routing and extraction took 65 ps from
+  the worst path on run `r16` (39 ps on run `release` with 20 ps).
 * The ECO's clock path sizing (`ECO_CLOCK_SIZING=1`) tried every rate gate,
   mux and trunk, fishbone and tap cell at larger sizes and kept none on run
   `final`.
 
 ## Hand-off views
 
-`make views RUN=release VARIANT=base` writes the block's views into
+`make views RUN=r16 VARIANT=eco` writes the block's views into
 `build/views`, and `make views-update` copies those that are committed into
 `views/`: the LEF abstract, the pin order, the constraints of each mode, and
 a Liberty timing model of the fast and slow modes at SS, TT and FF, each
@@ -200,7 +209,7 @@ written in a session of its own corner and read back against the block by
 commit, and `views/checksums.txt` gives their SHA-256. Sign-off's `rebuilt`
 check compares the committed views with those it finds built. The models
 carry only the latest clock-to-output of each output, so a parent's hold
-check against them is optimistic by up to 233 ps at SS (run `release`), and they carry no
+check against them is optimistic by up to 262 ps at SS (run `r16`), and they carry no
 OCV. The forwarded clocks carry no arcs. The constraints source the sign-off
 command's own `sdc.tcl`, which a parent needs too. Integration is described
 in the integration notes (doc/integration.rst).
@@ -219,8 +228,8 @@ signed off.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/$(RUN)` (default `base`), at `NUM_CORES` threads (default 8) |
-| `make eco`, `make eco-route` | the ECO on the routed database of `RUN`, into flow variant `eco`: repairs in the flow's constraints, hold in shift, one incremental route of both, final report and GDS; `eco-route` starts again from the route |
-| `make signoff` | the flow from a clean checkout to GDS, the views, the whole sign-off of the routed database (with `SIGNOFF_VARIANT=eco`, of the ECO's database after the ECO), and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level and the analyses. It fails if any of them fails. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco`, `make eco-route` | the ECO on the routed database of `RUN`, into flow variant `eco`: slew and setup by sizing and hold in the flow's constraints, hold in shift, one incremental route of both, final report and GDS; `eco-route` starts again from the route. `ECO_FROM` and `ECO_VARIANT` name the variant it starts from and the one it writes, for a second pass |
+| `make signoff` | the flow from a clean checkout to GDS, the ECO, the views, the whole sign-off of the ECO's database (of the routed one with `SIGNOFF_VARIANT=base`), which renews `runs/signoff.csv`, and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level and the analyses. It fails if any of them fails |
 | `make report-place`, `make report-clock` | placed slack; the clock report of the final database (`VARIANT=eco` for the ECO's) |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation of the final netlist (`VARIANT=eco` for the ECO's); the four-state reset check |
 | `make rate-switch-gate` | the rate switch of the routed clock cone with SDF delays at SS and FF, in Icarus |
