@@ -6,10 +6,10 @@ PCIe Gen5 x16 controller above its north edge and the packet buffer below its
 south edge. It makes its own datapath clock from two PLL clocks and forwards
 it to both neighbors, which switch rate with it. What is seen at the ports and
 registers is fixed in the interface specification. The figures here come from
-the routed database of run ``final`` (flow variant ``base``, before its ECO),
-and each names the run record it comes from; ``make analyses RUN=final
-VARIANT=base`` rebuilds those records. The database signed off last is that
-of run ``r16`` after its ECO, which ``make signoff`` built in one piece from a
+the database of run ``r16`` after its ECO (flow variant ``eco``), and each
+names the run record it comes from; ``make analyses RUN=r16 VARIANT=eco``
+rebuilds those records. That database was signed off last: run ``r16``
+after its ECO, which ``make signoff`` built in one piece from a
 clean checkout: the same RTL, synthesis and placement, with the scan chains
 ordered by clock leaf after the tree, the register port's scan clock taken
 from the host tree point nearest the mean arrival, and the ECO's sizing. The
@@ -42,10 +42,10 @@ a fishbone spreads it to 16 taps, so the whole block sees one tree at both
 rates. The measured tree is in the table below.
 
 =========================================  ============  ============
-``host_clk`` tree at SS, run ``final``     fast          slow
+``host_clk`` tree at SS, run ``r16``       fast          slow
 =========================================  ============  ============
-insertion from the clock pins, latest      360.6 ps      357.6 ps
-skew                                       52.7 ps       52.7 ps
+insertion from the clock pins, latest      364.9 ps      362.8 ps
+skew                                       55.0 ps       56.0 ps
 =========================================  ============  ============
 
 The forwarded clocks each leave through one buffer, fed from the ungated tree
@@ -61,19 +61,19 @@ the mean, below, to its own tree's insertion.
 ======  ==================  ===============  ======  ==================  ===============  ======
 corner  ``host_clk_north``  north registers  offset  ``host_clk_south``  south registers  offset
 ======  ==================  ===============  ======  ==================  ===============  ======
-SS      353.5 ps            333.2 ps         +20.3   348.7 ps            335.0 ps         +13.7
-TT      275.7 ps            260.8 ps         +14.9   271.3 ps            262.4 ps         +8.9
-FF      234.4 ps            222.9 ps         +11.5   230.4 ps            224.4 ps         +6.0
+SS      355.5 ps            336.0 ps         +19.5   351.1 ps            337.4 ps         +13.7
+TT      277.6 ps            263.3 ps         +14.3   273.5 ps            264.8 ps         +8.7
+FF      236.2 ps            225.3 ps         +10.9   232.6 ps            226.7 ps         +5.9
 ======  ==================  ===============  ======  ==================  ===============  ======
 
 The table gives the fast mode, from the clock pins, with the mean over the
 registers that each edge's ports start or end on (run record "Interface timing
-as closed"). In the slow mode every figure is 1.7 to 3.0 ps smaller and the
+as closed"). In the slow mode every figure is 1.7 to 3.2 ps smaller and the
 offsets are the same to 0.1 ps. The offsets are positive at every corner,
 because the clock tree step puts each forwarded clock about 20 ps after the
 mean arrival at SS. In shift the forwarded clock ports are outputs timed from
 ``scan_clk`` with a minimum output delay of 0, and the offset is their hold
-margin. At FF ``host_clk_south`` still misses it by 0.1 ps (see Open items).
+margin. At FF ``host_clk_south`` still misses it by 0.2 ps (see Open items).
 
 Our budgets take a neighbor's capture edge to be our mean arrival. A neighbor
 register clocked L after the port sees its edge L plus the offset after that
@@ -183,10 +183,10 @@ is therefore timed the same way in fast and in slow.
 
 The run record "Rate mux paths in the fast and slow modes" lists every timing
 check on a cell of the clock unit, and every endpoint that a register of the two
-rate sides reaches, paired with each startpoint in its fan-in: 202 pairs, each
-for setup and hold, at SS, TT and FF in both modes. Every pair has the same
-state in fast as in slow, and every timed pair is met. The only untimed checks
-are 10 hold checks, untimed in both modes, where a crossing or an asynchronous
+rate sides reaches, paired with each startpoint in its fan-in: 207 pairs timed
+for setup and 222 for hold, at SS, TT and FF in both modes. Every pair has the
+same state in fast as in slow, and every timed pair is met. The only untimed
+checks are 30 hold checks, untimed in both modes, where a crossing or an asynchronous
 input has a hold false path. So no path through the select synchronizers, the
 rate gates or the ``host_clk`` mux closes in one mode only.
 
@@ -215,18 +215,15 @@ ps, for the fast mode and the worst of the three corners (run record
 =====  ===============================  ===========  ==========  ============  ===========
 edge   ports                            input setup  input hold  output setup  output hold
 =====  ===============================  ===========  ==========  ============  ===========
-north  ``wr_ rd_ cpl_ db_``             26.4 (SS)    8.9 (FF)    105.9 (SS)    45.1 (FF)
-south  ``rx_ tx_``                      18.0 (SS)    -0.8 (FF)   165.2 (SS)    33.3 (FF)
-west   ``cfg_``                         2,168.6      11.3        2,340.7       41.6
-west   ``scan_``                        423.4        3.8         447.2         45.3
+north  ``wr_ rd_ cpl_ db_``             47.4 (SS)    10.1 (FF)   96.2 (SS)     46.7 (FF)
+south  ``rx_ tx_``                      37.2 (SS)    7.7 (FF)    125.8 (SS)    31.8 (FF)
+west   ``cfg_``                         2,166.3      21.1        2,336.2       41.7
+west   ``scan_``                        416.2        9.7         443.3         45.7
 =====  ===============================  ===========  ==========  ============  ===========
 
-One port path misses in the functional modes: ``rx_data[476]`` into the write
-builder by 0.8 ps of hold at FF in both modes. In shift the register port's
-inputs miss hold, ``cfg_rst_n`` into its synchronizer by 106.5 ps at SS and
-``cfg_wdata`` by up to 52.8 ps, because their flip-flops take ``scan_clk``
-from a host tap in shift, and ``rx_data[476]`` misses by 3.2 ps at FF. The
-slow mode meets every setup budget with at least 545 ps.
+Every port path meets its budget in the functional modes. In shift one
+misses: ``cfg_wdata[2]`` into the register port by 0.4 ps of hold at FF
+(see Open items).
 
 Register port
 -------------
@@ -282,7 +279,7 @@ The controller's ports are on the north edge, the packet buffer's on the
 south edge, and the clocks, resets, register port and scan ports on the west
 edge. The east edge has no pins. North and south pins alternate between M5
 and M7, west pins between M4 and M6. The figures below are those of the run
-record "Pins by edge" on the routed database of run ``final``.
+record "Pins by edge" on the database of run ``r16`` after its ECO.
 
 =====  =====  ====================  ==============================================================
 edge   pins   layers                zones, west to east (north, south) or south to north (west)
@@ -305,7 +302,7 @@ and ``host_clk_south`` at 203.9 um, between the receive and transmit zones.
 
 .. figure:: pictures/pdma_north_pins.png
 
-   The north edge 5 um either side of ``host_clk_north`` (run ``final``):
+   The north edge 5 um either side of ``host_clk_north`` (run ``r16``):
    ``rd_`` pins, mostly outputs, to the west and ``db_`` inputs to the east,
    in turn on M5 and M7, above the port registers.
 
@@ -313,9 +310,9 @@ Power
 -----
 
 Sign-off's power check runs the bench's sustained workload on the final
-netlist at TT with extracted parasitics. On the routed database of run
-``final`` the block takes 77.54 mW, of which the eight SRAMs take 50.70 mW
-(65.4%). Each
+netlist at TT with extracted parasitics. On the database of run ``r16``
+after its ECO the block takes 77.49 mW, of which the eight SRAMs take
+50.70 mW (65.4%). Each
 SRAM's figure is the power of its Liberty view on the workload plus the 3 mW
 per SRAM that the specification sets as an estimate, since the kit's SRAM
 views are typical-only. The table is from the run record "Power on the workload
@@ -330,14 +327,14 @@ SRAM                            use                           power (mW)  share
 ``fakeregfile_128x64``          read tags, two ports          8.83        11.4%
 ``fakeram7_64x256``             descriptor store              5.98        7.7%
 all eight                                                     50.70       65.4%
-standard cells                  clock network 11.58 mW,       26.84       34.6%
-                                flip-flops 10.32 mW, logic
-                                4.94 mW
-all                                                           77.54       100%
+standard cells                  clock network 11.58 mW,       26.78       34.6%
+                                flip-flops 10.35 mW, logic
+                                4.86 mW
+all                                                           77.49       100%
 ==============================  ============================  ==========  ========
 
 The SRAM views give the same power whatever the traffic, because they charge
-every clock edge. The static IR drop at this power is 2.51% (17.6 mV) on VDD,
+every clock edge. The static IR drop at this power is 2.59% (18.1 mV) on VDD,
 within the specification's 3% for this block. That limit is the block's share,
 and the drop of the chip's grid down to the M7 pins adds to it.
 

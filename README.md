@@ -77,7 +77,11 @@ listed in `signoff/pending` (commit c971a1f) only after the sign-off had
 read that file, so the verdict is FAIL and not OPEN. `frozen`, `antenna`,
 `levels`, `faults` and `record` had nothing to judge (`record` wrote
 `runs/signoff.csv`). The project's own misses (`host_clk` insertion and the
-gate-level rate switch) stand beside them in `signoff/pending`.
+gate-level rate switch) stand beside them in `signoff/pending`. The
+analysis tables under `runs/` (rate mux paths, port slack by edge, pins by
+edge, power by SRAM) come from the same database, rebuilt by `make signoff`
+(`make analyses RUN=r16 VARIANT=eco`). CI (`.ci/run`, empty HOME) passed on
+commit a4d3283 (33 min).
 
 Closed: the specification, the interface specification, the integration
 notes and the review record; the Murphi models, with the allocator as built;
