@@ -444,7 +444,8 @@ count.
      - A kept net whose pins span more than 40 um keeps its wires at a
        window edge. The DRT-1231 retry still covers such a pin.
      - run ``r19``: 124 nets routed again at window edges, no DRT-1231,
-       setup +5.0 ps and slew passed at sign-off, SIGNOFF PASS
+       setup +5.0 ps and slew passed at sign-off, SIGNOFF PASS; run ``r20``
+       (``make signoff`` in one piece): the same netlist, SIGNOFF PASS
 All twelve bench runs pass on the RTL with both changes after freeze, and the
 whole sign-off has run on the databases of runs ``final``, ``release``,
-``r16``, ``r17``, ``r18`` and ``r19`` after their ECOs.
+``r16``, ``r17``, ``r18``, ``r19`` and ``r20`` after their ECOs.

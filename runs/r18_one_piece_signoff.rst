@@ -135,6 +135,21 @@ The worst setup path is the one that failed on run ``r18``, through
   ``host_clk_south`` at SS and 457.3 ps at FF, 467.5 ps at the rate mux
   output at SS.
 
-Not done: ``make signoff`` in one piece at commit 8ca5f7f. Runs ``r18`` and
-``r19`` together ran its steps, and no flow file changed between commits
-6746707 and 8ca5f7f.
+Run r20
+-------
+
+Run ``r20`` is ``make signoff RUN=r20 NUM_CORES=10`` in one piece from a
+clean checkout of commit 68c96f7, which holds the fix of commit 8ca5f7f: the
+flow to GDS, the ECO, the views, the whole sign-off with ``--record`` and
+the project's scripts, at 10 threads. It took 2 h 21 min on this
+machine. Its final netlist has the same SHA-256 as run ``r19``'s and its
+SPEF the same sums, so at a pinned thread count the one-piece run repeats
+runs ``r18`` and ``r19`` exactly. Whole sign-off: **SIGNOFF PASS**, 29
+checks passed, with the figures of run ``r19`` above (setup +5.0 ps fast at
+SS, shift hold +3.6 ps at FF, IR 2.60%, power 77.51 mW), and
+``runs/signoff.csv`` came out unchanged. The project's scripts gave the
+same figures as on run ``r19``: insertion 374.0 and 371.9 ps (MISS), skew
+52.0 and 53.1 ps, 16 scan chains passed, 216 reset checks passed, and the
+gate-level rate switch fails at 443.5 ps (SS) and 457.3 ps (FF). The
+target ``make signoff`` therefore ends with an error, from
+``rate-switch-gate``, as it is written to.

@@ -98,6 +98,8 @@ r18, ECO        8           ECO, GDS, sign-off      -52.2     -0.44       +3.2  
 r19, ECO        8           ECO on r18's routed     +5.0      0           +3.6     n/a       0 / 0  78,769 instances, 61.8%;
                             database, sign-off                                                      long nets kept; SIGNOFF
                                                                                                     PASS
+r20, ECO        8           make signoff in one     +5.0      0           +3.6     n/a       0 / 0  netlist identical to r19's;
+                            piece                                                                   SIGNOFF PASS
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock
@@ -128,7 +130,9 @@ commit 11cb1a3 at 10 threads; its hold column is shift at FF, as run
 ``r16``'s is. Run ``r18`` is ``make signoff`` in one piece at
 10 threads from a clean checkout of commit 6746707, and run ``r19`` its
 routed database through the ECO of commit 8ca5f7f; their hold column is
-shift at FF, and run ``r18``'s detailed route row is the ECO's input.
+shift at FF, and run ``r18``'s detailed route row is the ECO's input. Run
+``r20`` is ``make signoff`` in one piece at 10 threads from a clean checkout
+of commit 68c96f7.
 
 Records
 -------

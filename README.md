@@ -27,9 +27,11 @@ through `make eco RUN=r19 NUM_CORES=10` with the ECO scripts of commit
 signoff/pdma.toml -D run=r19 -D variant=eco -j 10 --record`, which wrote
 `runs/signoff.csv`) and the project's own scripts, as `make signoff` runs
 them after its ECO (run record "make signoff in one piece, and long nets in
-the ECO route"). No flow file changed between the two commits, so `make
-signoff` at commit 8ca5f7f or later runs the same steps. Bench runs are
-those of `design.json`, and the last column names the check.
+the ECO route"). `make signoff RUN=r20 NUM_CORES=10` then ran in one piece
+from a clean checkout of commit 68c96f7 and gave the same final netlist
+(same SHA-256), SIGNOFF PASS and every figure below unchanged, so each
+figure is also that of run `r20`. Bench runs are those of `design.json`,
+and the last column names the check.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -81,10 +83,11 @@ of commit 6746707 and ended **SIGNOFF FAIL** on `slack` (-52.2 ps) and
 `electrical` (19 pins over 320 ps), all on one allocator enable net that the
 ECO route had laid anew (review row R39). Run `r19` is the same routed
 database through the ECO of commit 8ca5f7f, which keeps such long nets as
-routed. A `make signoff` of this checkout runs the steps of run `r18` up to
-the route and those of run `r19` after it, but has not run in one piece
-since that fix. Release 1.0 has not been made, and `--release` has not been
-run: the two open targets below stand in its way.
+routed. `make signoff RUN=r20 NUM_CORES=10` in one piece from a clean
+checkout of commit 68c96f7 (2 h 21 min here) ended **SIGNOFF PASS**
+with run `r19`'s netlist and figures; the target itself ends with an error,
+from the gate-level rate switch below. Release 1.0 has not been made, and
+`--release` has not been run: the two open targets below stand in its way.
 
 Closed: the specification, the interface specification, the integration
 notes and the review record; the Murphi models, with the allocator as built;
@@ -107,8 +110,7 @@ Open:
 * The shortest `host_clk` phase at the ports with SDF delays, 443.5 ps
   against 470 ps, from duty-cycle distortion along the tree (467.5 ps
   already at the rate mux output at SS). No fix has been tried.
-* `make signoff` in one piece from a clean checkout of the present scripts,
-  and release 1.0 from it.
+* Release 1.0.
 
 ## RTL after freeze
 
