@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci synth floorplan place cts route finish eco eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock $(addprefix check-mode-,$(MODES))
+.PHONY: ci synth floorplan place cts route finish eco eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock report-duty $(addprefix check-mode-,$(MODES))
 
 synth floorplan place cts route finish:
 	$(ORFS) $@
@@ -134,6 +134,14 @@ report-clock:
 	  ODB=$(CLOCK_ODB)
 	@grep -E "PASS|MISS|FAIL" $(FLOW_LOGS)/report_clock.log
 
+# Duty-cycle distortion of host_clk at the forwarded clock ports by static
+# timing, stage by stage, at SS, TT and FF, of the final database or of
+# CLOCK_ODB
+report-duty:
+	$(ORFS) run RUN_SCRIPT=flow/scripts/report_duty.tcl RUN_LOG_NAME_STEM=report_duty \
+	  ODB=$(CLOCK_ODB)
+	@grep -E "^(PASS|MISS|FAIL)" $(FLOW_LOGS)/report_duty.log
+
 # The whole flow to GDS, the ECO on the routed database, the whole sign-off
 # of the ECO's database with its figures written to runs/signoff.csv, the
 # project's own checks and the analyses, outside CI. Every check runs, and
@@ -151,6 +159,7 @@ signoff:
 	$(MAKE) scan-shift VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) report-clock VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) rate-switch-gate VARIANT=$(SIGNOFF_VARIANT) || status=1; \
+	$(MAKE) report-duty VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) analyses VARIANT=$(SIGNOFF_VARIANT) POWER_SIGNOFF=build/signoff/full || status=1; \
 	exit $$status
 
