@@ -27,7 +27,7 @@ reserves double width.
 ======================  ==============================================  ==============================
                         ``base``                                        ``fix`` with the hook
 ======================  ==============================================  ==============================
-violations by iteration 33235 5048 4065 363 181 163 ... 120 to 203      29271 4545 3274 128 15 0
+violations by pass      33235 5048 4065 363 181 163 ... 120 to 203      29271 4545 3274 128 15 0
                         up to the 29th, never converged
 elapsed                 over 5 hours, stopped                           48 min, 14.9 GB at 12 threads
 ======================  ==============================================  ==============================

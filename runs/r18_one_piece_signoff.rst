@@ -1,5 +1,5 @@
 make signoff in one piece, and long nets in the ECO route
-========================================================
+=========================================================
 
 Run ``r18`` is ``make signoff RUN=r18 NUM_CORES=10`` from a clean checkout
 of commit 6746707: synthesis, the flow to GDS, the ECO, the views, the whole

@@ -73,7 +73,7 @@ release         8           global route            +20.0     0           +10.0 
 release         8           detailed route, GDS     -18.9     -0.26       met      n/a       0 / 0  78,621 instances, 61.8%,
                                                                                                     616,556 um of wire, 6,474
                                                                                                     hold buffers
-ecotest         8           ECO on release's        -24.2     n/a         n/a      n/a       0 / 21 sizing ECO: slew met; shift
+ecotest         8           ECO on release's        -24.2     n/a         n/a      n/a       0/21   sizing ECO: slew met; shift
                             routed database                                                         hold -19.2 ps at FF; 21 M6
                                                                                                     and M7 markers at the trunk
 r16             8           clock tree              +25.0     0           +8.8     n/a       n/a    6,394 hold buffers, register
@@ -100,6 +100,13 @@ r19, ECO        8           ECO on r18's routed     +5.0      0           +3.6  
                                                                                                     PASS
 r20, ECO        8           make signoff in one     +5.0      0           +3.6     n/a       0 / 0  netlist identical to r19's;
                             piece                                                                   SIGNOFF PASS
+d1              8           clock tree              +22.0     0           +8.6     n/a       n/a    inverted trunk, root and tap
+                                                                                                    inverters; on r20's placement
+d2              8           clock tree              +22.1     0           +8.8     n/a       n/a    inverted trunk, root and
+                                                                                                    branch inverters, larger rate
+                                                                                                    cells; on r20's placement
+r21, ECO        8           make signoff in one     -38.5     -0.34       -4.2     n/a       0 / 0  inverted trunk; SIGNOFF FAIL:
+                            piece                                                                   slack, one slew pin
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock
@@ -132,7 +139,11 @@ commit 11cb1a3 at 10 threads; its hold column is shift at FF, as run
 routed database through the ECO of commit 8ca5f7f; their hold column is
 shift at FF, and run ``r18``'s detailed route row is the ECO's input. Run
 ``r20`` is ``make signoff`` in one piece at 10 threads from a clean checkout
-of commit 68c96f7.
+of commit 68c96f7. Runs ``d1`` and ``d2`` take run ``r20``'s placed
+database through the tree step at 4 and 5 threads with the trunk inverted
+(their slack is the tree step's own report), and run ``r21`` is ``make
+signoff`` in one piece at 10 threads from a clean checkout of commit
+e6e8f9b; its hold column is shift at FF.
 
 Records
 -------
@@ -155,3 +166,4 @@ Records
 * `Register port scan clock, setup margin and a sizing ECO <r16_register_port_and_sizing_eco.rst>`_
 * `Shift timing through clock gates and the trunk in the ECO route <r17_shift_views_and_trunk_route.rst>`_
 * `make signoff in one piece, and long nets in the ECO route <r18_one_piece_signoff.rst>`_
+* `Duty-cycle distortion of the forwarded clocks, and an inverted trunk <r19_duty_cycle.rst>`_

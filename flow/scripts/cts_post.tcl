@@ -7,12 +7,6 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The root and tap inverters, kept whole through the tree step, may be sized
-# by the repairs like any other clock cell.
-foreach name $::trunk_inverters {
-  [$block findInst $name] setDoNotTouch 0
-}
-
 proc centre_of {box} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -42,32 +36,25 @@ proc arrival_at {pin clock} {
 }
 
 # Ungated host tree
-# Every net reached from the mux output through buffers and inverters alone,
-# so a pin hung on one of them sees no clock gate, and that carries the clock
-# upright: the trunk between the root inverter and the taps carries it
-# inverted and is left out. The forwarded clock outputs are left out too.
+# Every net reached from the mux output through buffers alone, so a pin hung
+# on one of them sees no clock gate. The forwarded clock outputs are left out.
 proc ungated_tree {root} {
-  set nets [list [list $root 0]]
+  set nets [list $root]
   set found {}
   while {[llength $nets]} {
-    lassign [lindex $nets 0] net inverted
+    set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    if {!$inverted} {
-      lappend found $net
-    }
+    lappend found $net
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      switch -glob [[$inst getMaster] getName] {
-        BUF* { set next $inverted }
-        INV* { set next [expr {!$inverted}] }
-        default { continue }
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && ![llength [$output getBTerms]]} {
-        lappend nets [list $output $next]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![llength [$output getBTerms]]} {
+          lappend nets $output
+        }
       }
     }
   }
@@ -282,26 +269,6 @@ foreach port_name {host_clk_north host_clk_south} {
   set output [driver_of [[$block findBTerm $port_name] getNet]]
   set buffer_inst [$output getInst]
   set input [$buffer_inst findITerm A]
-  # The buffer waits on the root inverter's output, which carries the clock
-  # inverted; its own delay is read on the nearest upright tree net (read on
-  # the mux output, 150 um away, its input slew made it about 50 ps long on
-  # run d1, and both ports left the block 50 ps early).
-  lassign [centre_of [$buffer_inst getBBox]] buffer_x buffer_y
-  set nearest {}
-  foreach net [lrange $host_tree 1 end] {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || [$driver getInst] eq $buffer_inst} {
-      continue
-    }
-    lassign [centre_of [[$driver getInst] getBBox]] x y
-    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $net]
-    }
-  }
-  $input disconnect
-  $input connect [lindex $nearest 1]
-  estimate_parasitics -placement
   set through [expr {[arrival_at [sta_pin $output] host_clk] - [arrival_at [sta_pin $input] host_clk]}]
   set target [expr {$forward_arrival - $through}]
   lassign [centre_of [$buffer_inst getBBox]] buffer_x buffer_y

@@ -129,11 +129,6 @@ foreach inst [list {*}$rate_gates $rate_mux [db_inst $host_mux] [db_inst $cfg_mu
   }
 }
 
-# Rate path sizes
-# The rate gates and the rate mux OR keep the RTL's sizes (ICGx1, OR2x2). One
-# size up each (run d2) raised their falling-edge excess at SS from 0.9 and
-# 2.2 ps to 1.4 and 5.5 ps.
-
 # Clock cells at the clock pins
 # Global placement leaves the rate gates, the rate mux and the test muxes
 # wherever their few small nets pull them, up to 40 um from the pins. They
@@ -196,34 +191,17 @@ puts "host_clk sinks: [llength $host_sinks], forwarded clock buffers: $forward_b
 # Trunk
 # An untapped trunk of SLVT buffers runs along the middle of the strip from
 # the test mux to the centre. Repeaters stand at most 85 um apart.
-#
-# The trunk carries the clock inverted: its first cell and the taps are
-# inverters, and the buffers between them pass the inverted clock. Each
-# buffer of the kit falls more slowly than it rises, so along an upright
-# path the falling edge drifts later: on run r20 the forwarded clocks left
-# the block 23.7 ps later on the falling edge than on the rising one at SS
-# after the tree step (a low phase of 446.9 ps against the specification's
-# 470 ps), 0.5 to 3.7 ps a buffer with its wire and 5.6 ps in the rate and
-# test muxes. Passing the inverted clock, the same buffers take that
-# difference back. The distortion shrinks less at SS than at FF, so no
-# choice of inverting stages cancels it at both: with the taps inverting it
-# was -2.4 ps at SS and -4.8 ps at FF (run d1, forwarded clocks taken one
-# level below the taps), and with the four branch cells inverting instead,
-# +4.6 and -1.3 ps (run d2, taken four levels below, with the rate path's
-# own sizes).
-set root_cell INVx13_ASAP7_75t_SL
 set trunk_cell BUFx16f_ASAP7_75t_SL
-set tap_cell INVx11_ASAP7_75t_SL
+set tap_cell BUFx12f_ASAP7_75t_SL
 set trunk_nets [list $host_root_net]
 
 lassign [centre [db_inst $host_mux]] mux_x mux_y
-set net [clock_buffer host_trunk_root $root_cell [expr {$mux_x + 2}] $mux_y $host_root_net]
+set net [clock_buffer host_trunk_root $trunk_cell [expr {$mux_x + 2}] $mux_y $host_root_net]
 lappend trunk_nets $net
 
 # The forwarded clock buffers sit near their pins on the north and south
-# edges. They wait on the root inverter's output, so their wires don't load
-# the test mux, until the post-tree script gives them their tree point on an
-# upright net.
+# edges. They wait on the root buffer's output, so their wires don't load the
+# test mux, until the post-tree script gives them their tree point.
 foreach name $forward_buffers {
   set input [[$block findInst $name] findITerm A]
   $input disconnect
@@ -468,15 +446,6 @@ puts "cfg_clk test mux: [$cfg_scan_pin getName] hung on [$cfg_tap getName]"
 foreach tap $taps {
   set net [lindex $tap 0]
   puts "tap net [$net getName]: [expr {[llength [$net getITerms]] - 1}] loads"
-}
-
-# The flow's clock step clones every inverter in a clock network next to
-# each cell it drives (repair_clock_inverters) before building the trees,
-# which would take the root and tap inverters apart, and on run d1 the
-# tap nets with them (CTS-0056). They are kept whole until the post-tree script releases them.
-set ::trunk_inverters [list host_trunk_root {*}[lmap tap $taps {regsub {_clk$} [[lindex $tap 0] getName] {}}]]
-foreach name $::trunk_inverters {
-  [$block findInst $name] setDoNotTouch 1
 }
 
 # Trunk wiring
