@@ -4,7 +4,7 @@ Foamflower-PDMA design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets, and the fixes below are now in the specification.
 R15 to R17 came from a second reading of the fixed plan, and each of their
-failing cases held against it. R18 to R39 are faults found later, by the
+failing cases held against it. R18 to R45 are faults and cases found later, by the
 bench, the gate-level runs, the model of the allocator as built and the
 sign-off of the routed layout, each with the test or run that covers it.
 The cases were worked with the 16 engines of the plan. They hold in the
@@ -446,6 +446,64 @@ count.
      - run ``r19``: 124 nets routed again at window edges, no DRT-1231,
        setup +5.0 ps and slew passed at sign-off, SIGNOFF PASS; run ``r20``
        (``make signoff`` in one piece): the same netlist, SIGNOFF PASS
+   * - R40
+     - With SDF delays of the routed database, the forwarded clocks' low
+       phase is 443.5 ps at SS and 457.3 ps at FF (runs ``r19`` and
+       ``r20``), since nearly every cell from ``clk_g5`` to the ports falls
+       more slowly than it rises: 7.3 ps in the rate gate, OR and test mux
+       and 16 ps along the trunk, fishbone and local tree at SS.
+     - medium
+     - Three arrangements of an inverted trunk, whose buffers then take the
+       difference back (run record "Duty-cycle distortion of the forwarded
+       clocks, and an inverted trunk"). The best, root and tap inverters
+       (run ``r21``), came to 466.7 ps at SS and 464.1 ps at FF, but put
+       9 ps on the insertion and failed sign-off, so the flow keeps the
+       upright trunk. The distortion scales unlike at SS and FF, so no set
+       of inverting stages meets 470 ps at both. A listed miss.
+     - ``make rate-switch-gate`` and ``make report-duty`` on runs ``r20``
+       and ``r21``; row ``rate_switch_gate`` of ``signoff/pending``
+   * - R41
+     - A path through the select synchronizers, the rate gates or the mux
+       that closes in one mode only would break the block at the other rate.
+     - high
+     - None needed: each of the 207 setup and 222 hold pairs has the same
+       state in the fast and slow modes at SS, TT and FF, and every timed
+       pair is met.
+     - ``make analyses`` (``runs/timing_rate_mux.rst``), run ``r19``, whose
+       netlist run ``r20`` repeats
+   * - R42
+     - Port slack against the 45%, 40% and 2.5 ns budgets could hide behind
+       the block-wide worst slack, and the forwarded clocks could leave far
+       from the mean register arrival that the budgets count from.
+     - medium
+     - None needed: every port group meets its budget in every mode at every
+       corner. The forwarded clocks leave up to 34.4 ps after the mean at SS
+       (a known weakness in the README).
+     - ``make analyses`` (``runs/timing_interface.rst``), run ``r19``
+   * - R43
+     - The north edge must take about 1,500 pins.
+     - medium
+     - 1,563 pins on M5 and M7 over 337.1 um, 57% of the slots at the
+       specification's step and 89% at the pin placer's.
+     - ``make analyses`` (``runs/pins_by_edge.rst``), run ``r19``
+   * - R44
+     - A timing model written with several corners loaded takes the slow
+       corner's clock-to-output into the fast model, which hides hold misses
+       at the parent; a driving cell in the constraints adds its delay to
+       every arc.
+     - high
+     - Each Liberty model is written in a session of its own mode and
+       corner, from the mode's constraints without driving cells, loads and
+       port delays, and read back against the block's own port timing.
+     - ``make views`` (``tests/views/check_model.tcl``, 6 models) and
+       sign-off ``rebuilt`` (13 views) on run ``r20``
+   * - R45
+     - Release 1.0 needs the release bars of sign-off on the database that
+       ``make signoff`` builds from a clean checkout.
+     - high
+     - ``signoff run signoff/pdma.toml --release`` on run ``r20``.
+     - SIGNOFF PASS, 30 passed (run ``r20``, ``--release``)
+
 All twelve bench runs pass on the RTL with both changes after freeze, and the
 whole sign-off has run on the databases of runs ``final``, ``release``,
 ``r16``, ``r17``, ``r18``, ``r19`` and ``r20`` after their ECOs.

@@ -6,13 +6,16 @@ PCIe Gen5 x16 controller above its north edge and the packet buffer below its
 south edge. It makes its own datapath clock from two PLL clocks and forwards
 it to both neighbors, which switch rate with it. What is seen at the ports and
 registers is fixed in the interface specification. The figures here come from
-the database of run ``r19`` after its ECO (flow variant ``eco``), and each
-names the run record it comes from; ``make analyses RUN=r19 VARIANT=eco``
-rebuilds those records. That database ended SIGNOFF PASS. It is run
-``r18``'s routed database, which ``make signoff`` built in one piece from a
-clean checkout, taken through the ECO again with long nets kept as routed:
-sizing for setup and slew, hold repair in shift through the clock gates as
-sign-off times them, and the trunk and fishbone nets routed again. The
+the database of run ``r20`` after its ECO (flow variant ``eco``), and each
+names the run record it comes from; ``make analyses RUN=r20 VARIANT=eco``
+rebuilds those records. That database ended SIGNOFF PASS, also under
+sign-off's release bars, and is release 1.0's. ``make signoff`` built it in
+one piece from a clean checkout, and its netlist is that of run ``r19``
+(run ``r18``'s routed database taken through the ECO again), so figures
+named for run ``r19`` hold for it unchanged. The ECO keeps long nets as
+routed, sizes cells for setup and slew, repairs hold in shift through the
+clock gates as sign-off times them, and routes the trunk and fishbone nets
+again. The
 committed views, the clock and scan figures and the open items below come
 from it.
 
@@ -42,7 +45,7 @@ a fishbone spreads it to 16 taps, so the whole block sees one tree at both
 rates. The measured tree is in the table below.
 
 =========================================  ============  ============
-``host_clk`` tree at SS, run ``r19``       fast          slow
+``host_clk`` tree at SS, run ``r20``       fast          slow
 =========================================  ============  ============
 insertion from the clock pins, latest      374.0 ps      371.9 ps
 skew                                       52.0 ps       53.1 ps
@@ -281,7 +284,7 @@ The controller's ports are on the north edge, the packet buffer's on the
 south edge, and the clocks, resets, register port and scan ports on the west
 edge. The east edge has no pins. North and south pins alternate between M5
 and M7, west pins between M4 and M6. The figures below are those of the run
-record "Pins by edge" on the database of run ``r19`` after its ECO.
+record "Pins by edge" on the database of run ``r20`` after its ECO.
 
 =====  =====  ====================  ==============================================================
 edge   pins   layers                zones, west to east (north, south) or south to north (west)
@@ -304,7 +307,7 @@ and ``host_clk_south`` at 203.9 um, between the receive and transmit zones.
 
 .. figure:: pictures/pdma_north_pins.png
 
-   The north edge 5 um either side of ``host_clk_north`` (run ``r19``):
+   The north edge 5 um either side of ``host_clk_north`` (run ``r20``):
    ``rd_`` pins, mostly outputs, to the west and ``db_`` inputs to the east,
    in turn on M5 and M7, above the port registers.
 
@@ -343,7 +346,8 @@ and the drop of the chip's grid down to the M7 pins adds to it.
 Open items
 ----------
 
-Sign-off of run ``r19`` after its ECO passed every check. Two of the
+Sign-off of run ``r20`` after its ECO passed every check, and so did the
+release bars (``--release``, 30 checks passed). Two of the
 specification's targets are still missed, each measured by the project's
 scripts on that database.
 
@@ -355,5 +359,7 @@ item                                   figure                           cause an
                                                                         more than after a full route, since the ECO
                                                                         routes the trunk again with jogs to M5.
 shortest ``host_clk`` phase at the     443.5 ps low at SS               against 470 ps. The tree's cells fall slower
-ports, gate level                                                       than they rise.
+ports, gate level                                                       than they rise. A trunk carrying the clock
+                                                                        inverted came to 464.1 ps (run ``r21``) but
+                                                                        failed sign-off; three attempts missed.
 =====================================  ===============================  ==============================================

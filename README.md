@@ -11,27 +11,24 @@ buffer. The block is implemented flat in ASAP7 at 1.0625 GHz (SS, 0.63 V,
 
 ![Routed layout of pdma, run r19](doc/pictures/pdma_routed.png)
 
-Routed layout (run `r19` after its ECO; `make picture RUN=r19
-VARIANT=eco`): a 4:1 strip of 337 x 87 um routed on M2 to M7, the receive
+Routed layout (run `r19` after its ECO, whose layout the release run `r20`
+repeats; `make picture RUN=r19 VARIANT=eco`): a 4:1 strip of 337 x 87 um routed on M2 to M7, the receive
 side's ring, table and counter memories in the west, the tag memory and
 descriptor store in the east.
 
 ## Targets and results
 
-Every layout figure below comes from run `r19` after its ECO. Its
-synthesis, flow to GDS and route are run `r18`'s, which `make signoff
-RUN=r18 NUM_CORES=10` built in one piece at 10 threads from a clean checkout
-of commit 6746707. Run `r19` takes that routed database (copied unchanged)
-through `make eco RUN=r19 NUM_CORES=10` with the ECO scripts of commit
-8ca5f7f, then through the hand-off views, the whole sign-off (`signoff run
-signoff/pdma.toml -D run=r19 -D variant=eco -j 10 --record`, which wrote
-`runs/signoff.csv`) and the project's own scripts, as `make signoff` runs
-them after its ECO (run record "make signoff in one piece, and long nets in
-the ECO route"). `make signoff RUN=r20 NUM_CORES=10` then ran in one piece
-from a clean checkout of commit 68c96f7 and gave the same final netlist
-(same SHA-256), SIGNOFF PASS and every figure below unchanged, so each
-figure is also that of run `r20`. Bench runs are those of `design.json`,
-and the last column names the check.
+Every layout figure below comes from run `r20` after its ECO, the database
+of release 1.0: `make signoff RUN=r20 NUM_CORES=10` in one piece at 10
+threads from a clean checkout of commit 68c96f7 (flow to GDS, ECO, views,
+the whole sign-off with `--record`, which left `runs/signoff.csv`
+unchanged, and the project's own scripts). Its final netlist has the same
+SHA-256 as run `r19`'s, which took run `r18`'s route through the same ECO
+(run record "make signoff in one piece, and long nets in the ECO route"), so
+a figure named for run `r19` in the records is the same on run `r20`. The
+flow of the present commit differs from commit 68c96f7 only by `make
+report-duty`, a report. Bench runs are those of `design.json`, and the
+last column names the check.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -39,7 +36,7 @@ and the last column names the check.
 | transmit throughput, 1,500-byte packets | at least 504 Gb/s | 525.0 Gb/s | bench `+test=workload` |
 | receive latency, first beat to write request | at most 7 cycles | 5 cycles | bench `+test=latency` |
 | shortest `host_clk` phase over five switches each way, RTL | at least 470 ps | 470 ps | bench `+test=rate_switch` |
-| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 443.5 ps low at SS, 457.3 ps at FF: not met | `make rate-switch-gate` |
+| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 443.5 ps low at SS, 457.3 ps at FF: not met after three attempts (464.1 ps on run `r21`, which failed sign-off) | `make rate-switch-gate`, `make report-duty` |
 | RTL lines / branches covered | 90% / 90% | 100% / 99.83% | sign-off `coverage` |
 | mutants caught, all modules / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20) | sign-off `mutants` |
 | bench on the synthesized and routed netlists | every run passes | 24 of 24 | sign-off `gatesim` |
@@ -52,7 +49,7 @@ and the last column names the check.
 | hold slack, every mode and corner | at least 0 | met everywhere: fast and slow +7.3 ps at FF, shift +17.5 / +8.7 / +3.6 ps at SS / TT / FF (output hold at `host_clk_south`) | sign-off `slack` |
 | slew, capacitance, fanout | Liberty and SDC limits | passed at every corner | sign-off `electrical` |
 | `host_clk` skew, fast / slow rate | at most 80 ps | 52.0 / 53.1 ps | `make report-clock` |
-| `host_clk` insertion, fast / slow rate | at most 350 ps | 374.0 / 371.9 ps: not met | `make report-clock` |
+| `host_clk` insertion, fast / slow rate | at most 350 ps | 374.0 / 371.9 ps: not met after three attempts | `make report-clock` |
 | clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | passed | sign-off `clocks` |
 | constraints read and no easier than the specification | sign-off `sdc` | passed | sign-off `sdc` |
 | SLVT share of instances | at most 28% | 5.8% | `make report-clock` |
@@ -64,30 +61,37 @@ and the last column names the check.
 | static IR drop on the workload | at most 3% | 2.60% (18.2 mV) on VDD | sign-off `ir` |
 | power on the workload, TT | | 77.51 mW | sign-off `power` |
 | scan shift through all 16 chains | every bit | 16 chains passed, 1,052 cycles | `make scan-shift` |
-| hold buffers | | 6,647 (484.6 um2) on run `r17`, not counted on run `r19` | final netlist |
+| hold buffers | | 6,647 (484.6 um2) on run `r17`, not counted on runs `r19` and `r20` | final netlist |
 
 ## Status
 
-The whole sign-off of run `r19` after its ECO ended **SIGNOFF PASS**: 29
-checks passed, and `frozen`, `antenna`, `levels`, `faults` and `record` had
-nothing to judge (`record` wrote `runs/signoff.csv`). No sign-off item is
-listed in `signoff/pending`. Two of the specification's targets are still
-missed and stand there as the project's own rows: `host_clk` insertion and
-the shortest `host_clk` phase at the ports at gate level. The analysis
-tables under `runs/` (rate mux paths, port slack by edge, pins by edge,
-power by SRAM) come from the same database (`make analyses RUN=r19
-VARIANT=eco`).
+**Release 1.0** is the commit whose message begins "Release 1.0". Its database is that of run
+`r20`, which `make signoff RUN=r20 NUM_CORES=10` built in one piece from a
+clean checkout of commit 68c96f7 in 2 h 21 min here. The whole sign-off of
+it ended **SIGNOFF PASS** (29 checks passed; `frozen`, `antenna`, `levels`,
+`faults` and `record` had nothing to judge), and so did the release bars:
+`signoff run signoff/pdma.toml -D run=r20 -D variant=eco -j 5 --release`
+ended **SIGNOFF PASS**, 30 checks passed, `record` among them with the 28
+figures of `runs/signoff.csv`. No sign-off item is listed in
+`signoff/pending`. Two of the specification's targets are still missed
+after three attempts each and stand there as the project's own rows, so the
+release stands with them as listed misses: `host_clk` insertion and the
+shortest `host_clk` phase at the ports at gate level. The target `make
+signoff` ends with an error for that reason, from `rate-switch-gate`, after
+every other step has passed. The analysis tables under `runs/` (rate mux
+paths, port slack by edge, pins by edge, power by SRAM) and the hand-off
+views come from the same database (`make analyses RUN=r20 VARIANT=eco`,
+`make views RUN=r20 VARIANT=eco`).
 
-`make signoff RUN=r18 NUM_CORES=10` ran in one piece from a clean checkout
-of commit 6746707 and ended **SIGNOFF FAIL** on `slack` (-52.2 ps) and
-`electrical` (19 pins over 320 ps), all on one allocator enable net that the
-ECO route had laid anew (review row R39). Run `r19` is the same routed
-database through the ECO of commit 8ca5f7f, which keeps such long nets as
-routed. `make signoff RUN=r20 NUM_CORES=10` in one piece from a clean
-checkout of commit 68c96f7 (2 h 21 min here) ended **SIGNOFF PASS**
-with run `r19`'s netlist and figures; the target itself ends with an error,
-from the gate-level rate switch below. Release 1.0 has not been made, and
-`--release` has not been run: the two open targets below stand in its way.
+Run `r18`, `make signoff` in one piece at commit 6746707, ended **SIGNOFF
+FAIL** on one allocator enable net that the ECO route had laid anew (review
+row R39); commit 8ca5f7f keeps such long nets as routed, and runs `r19` and
+`r20` pass with it. Run `r21`, `make signoff` in one piece at commit
+e6e8f9b with the trunk carrying the clock inverted, raised the shortest
+phase at gate level to 464.1 ps but ended **SIGNOFF FAIL** on setup
+(-38.5 ps), one slew pin and shift hold (-4.2 ps at FF), so that change is
+not in the flow (run record "Duty-cycle distortion of the forwarded
+clocks, and an inverted trunk").
 
 Closed: the specification, the interface specification, the integration
 notes and the review record; the Murphi models, with the allocator as built;
@@ -98,7 +102,9 @@ to GDS with its own floorplan, pin, power-grid, scan swap, stitch and
 ordering, clock tree, route and ECO scripts; setup and hold in every mode at
 every corner; slew at every corner; routing and DRC; the `rtl` check, with
 register names kept through synthesis; static IR drop; LVS; the scan shift
-simulation and the four-state reset check; the hand-off views; the CI path.
+simulation and the four-state reset check; the hand-off views; the CI path;
+`make signoff` in one piece from a clean checkout (run `r20`); release 1.0
+under sign-off's release bars.
 
 Open:
 
@@ -109,8 +115,31 @@ Open:
   made the taps about 10 ps later on run `r17` than on run `r16`.
 * The shortest `host_clk` phase at the ports with SDF delays, 443.5 ps
   against 470 ps, from duty-cycle distortion along the tree (467.5 ps
-  already at the rate mux output at SS). No fix has been tried.
-* Release 1.0.
+  already at the rate mux output at SS). Three arrangements of a trunk that
+  carries the clock inverted took it to between 461.6 and 466.6 ps at the
+  tree step and, through the whole flow, to 466.7 ps at SS and 464.1 ps at FF
+  (run `r21`), but the distortion scales unlike at SS and FF, so none meets
+  both corners, and run `r21` failed sign-off.
+
+## Release 1.0
+
+Release 1.0 of `pdma` is the commit whose message begins "Release 1.0". Its
+database is run `r20`, built by `make signoff RUN=r20 NUM_CORES=10` from a
+clean checkout of commit 68c96f7, whose flow files are those of this
+commit but for the report `make report-duty`. `signoff run
+signoff/pdma.toml -D run=r20 -D variant=eco --release` on it ended SIGNOFF
+PASS (30 checks passed). What it holds:
+
+* the RTL frozen at commit a24900f with the two changes after freeze listed
+  below, the self-checking bench, the Murphi models and the constraints of
+  the `fast`, `slow` and `shift` modes;
+* the flow to GDS with the ECO, at 10 threads, and the hand-off views in
+  `views/` (LEF abstract, pin order, constraints, six Liberty models), with
+  the SHA-256 of the netlist, GDS and SPEF, which `make views RUN=r20
+  VARIANT=eco` rebuilds;
+* two of the specification's targets missed and listed, each after three
+  attempts: `host_clk` insertion (374.0 ps against 350) and the shortest
+  `host_clk` phase at the ports at gate level (443.5 ps against 470).
 
 ## RTL after freeze
 
@@ -215,7 +244,7 @@ and outline).
 
 ## Hand-off views
 
-`make views RUN=r19 VARIANT=eco` writes the block's views into
+`make views RUN=r20 VARIANT=eco` writes the block's views into
 `build/views`, and `make views-update` copies those that are committed into
 `views/`: the LEF abstract, the pin order, the constraints of each mode, and
 a Liberty timing model of the fast and slow modes at SS, TT and FF, each
@@ -244,10 +273,11 @@ signed off.
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/$(RUN)` (default `base`), at `NUM_CORES` threads (default 8) |
 | `make eco`, `make eco-route` | the ECO on the routed database of `RUN`, into flow variant `eco`: slew and setup by sizing and hold in the flow's constraints, hold in shift, one incremental route of both, final report and GDS; `eco-route` starts again from the route. `ECO_FROM` and `ECO_VARIANT` name the variant it starts from and the one it writes, for a second pass |
-| `make signoff` | the flow from a clean checkout to GDS, the ECO, the views, the whole sign-off of the ECO's database (of the routed one with `SIGNOFF_VARIANT=base`), which renews `runs/signoff.csv`, and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level and the analyses. It fails if any of them fails |
+| `make signoff` | the flow from a clean checkout to GDS, the ECO, the views, the whole sign-off of the ECO's database (of the routed one with `SIGNOFF_VARIANT=base`), which renews `runs/signoff.csv`, and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level, the duty-cycle report and the analyses. It fails if any of them fails |
 | `make report-place`, `make report-clock` | placed slack; the clock report of the final database (`VARIANT=eco` for the ECO's) |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation of the final netlist (`VARIANT=eco` for the ECO's); the four-state reset check |
 | `make rate-switch-gate` | the rate switch of the routed clock cone with SDF delays at SS and FF, in Icarus |
+| `make report-duty` | the forwarded clocks' duty-cycle distortion by static timing, stage by stage from `clk_g5` to each port, at SS, TT and FF, of the final database or of `CLOCK_ODB` |
 | `make analyses` | rate mux paths in both modes, port slack by edge, pins by edge and power by SRAM, into tables under `runs/` (`POWER_SIGNOFF` names the sign-off folder whose power it reads) |
 | `make views`, `make views-update` | the hand-off views into `build/views`, and the committed ones from there into `views/` |
 | `make model` | the Murphi models, outside CI |
