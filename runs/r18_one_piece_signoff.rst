@@ -153,3 +153,18 @@ same figures as on run ``r19``: insertion 374.0 and 371.9 ps (MISS), skew
 gate-level rate switch fails at 443.5 ps (SS) and 457.3 ps (FF). The
 target ``make signoff`` therefore ends with an error, from
 ``rate-switch-gate``, as it is written to.
+
+Release bars
+------------
+
+``signoff run signoff/pdma.toml -D run=r20 -D variant=eco -j 5 --release
+--out build/signoff/release`` ran on run ``r20``'s database with the views
+that its ``make signoff`` had copied into ``views/``. It ended **SIGNOFF
+PASS**: 30 checks passed, ``record`` among them (its 28 figures equal those
+of ``runs/signoff.csv``), and ``frozen``, ``antenna``, ``levels`` and
+``faults`` had nothing to judge. The project's own rows in
+``signoff/pending`` (``host_clk`` insertion and the gate-level rate switch)
+are not sign-off's items and did not hold the release. Release 1.0 is
+commit 9ddad31, whose flow files are those of commit 68c96f7 but for the
+report ``make report-duty``.
+

@@ -65,7 +65,7 @@ last column names the check.
 
 ## Status
 
-**Release 1.0** is the commit whose message begins "Release 1.0". Its database is that of run
+**Release 1.0** is commit 9ddad31. Its database is that of run
 `r20`, which `make signoff RUN=r20 NUM_CORES=10` built in one piece from a
 clean checkout of commit 68c96f7 in 2 h 21 min here. The whole sign-off of
 it ended **SIGNOFF PASS** (29 checks passed; `frozen`, `antenna`, `levels`,
@@ -123,7 +123,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 of `pdma` is the commit whose message begins "Release 1.0". Its
+Release 1.0 of `pdma` is commit 9ddad31. Its
 database is run `r20`, built by `make signoff RUN=r20 NUM_CORES=10` from a
 clean checkout of commit 68c96f7, whose flow files are those of this
 commit but for the report `make report-duty`. `signoff run
