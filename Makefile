@@ -8,6 +8,9 @@ export FLOW_HOME
 # of one run.
 RUN ?= base
 NUM_CORES ?= 8
+# Threads of the whole sign-off at the end of make signoff and make eco1. A
+# check changes no layout, so its thread count may differ from the flow's.
+SIGNOFF_JOBS ?= $(NUM_CORES)
 FLOW_WORK = build/flow/$(RUN)
 VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/pdma/$(VARIANT)
@@ -156,7 +159,7 @@ signoff:
 	status=0; \
 	$(MAKE) -j6 views VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=2 || status=1; \
 	$(MAKE) views-update VARIANT=$(SIGNOFF_VARIANT) || status=1; \
-	signoff run signoff/pdma.toml -D run=$(RUN) -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) --record --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/pdma.toml -D run=$(RUN) -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_JOBS) --record --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) reset-xcheck || status=1; \
 	$(MAKE) scan-shift VARIANT=$(SIGNOFF_VARIANT) || status=1; \
 	$(MAKE) report-clock VARIANT=$(SIGNOFF_VARIANT) || status=1; \

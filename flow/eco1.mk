@@ -88,7 +88,7 @@ eco1:
 	status=0; \
 	$(MAKE) -j6 views-eco1 VARIANT=eco1 NUM_CORES=1 || status=1; \
 	$(MAKE) views-eco1-update VARIANT=eco1 || status=1; \
-	signoff run signoff/pdma_eco1.toml -D run=$(RUN) -j $(NUM_CORES) --record --out build/signoff/eco1 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/pdma_eco1.toml -D run=$(RUN) -j $(SIGNOFF_JOBS) --record --out build/signoff/eco1 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco1-reset-xcheck VARIANT=eco1 || status=1; \
 	$(MAKE) scan-shift VARIANT=eco1 || status=1; \
 	$(MAKE) report-clock VARIANT=eco1 || status=1; \
