@@ -31,12 +31,13 @@ eco1-synth: eco1-src
 # RUN, after its closure ECO), into the flow variant eco1. The patch logic
 # (eco/eco1/held_request_patch.v) is mapped to kit cells first.
 ECO1_FROM = $(FLOW_WORK)/results/asap7/pdma/eco
-ECO1_RESULTS = $(FLOW_WORK)/results/asap7/pdma/eco1
-ECO1_LOGS = $(FLOW_WORK)/logs/asap7/pdma/eco1
+ECO1_VARIANT ?= eco1
+ECO1_RESULTS = $(FLOW_WORK)/results/asap7/pdma/$(ECO1_VARIANT)
+ECO1_LOGS = $(FLOW_WORK)/logs/asap7/pdma/$(ECO1_VARIANT)
 # Setup that the threshold swaps after the route restore, in ps: release
 # 1.0 signed off at +5.0 ps, and the ECO must not end below it.
 ECO1_SETUP_MARGIN_PS ?= 8
-ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1 ECO_LIBERTY=$(abspath $(ECO_LIBERTY)) \
+ECO1_ORFS = $(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) ECO_LIBERTY=$(abspath $(ECO_LIBERTY)) \
 	ECO1_PATCH_CELLS=$(abspath $(ECO1_RESULTS))/held_request_patch.tcl ECO_KEEP_CLOCK_WIRES=1 \
 	ECO1_SETUP_MARGIN_PS=$(ECO1_SETUP_MARGIN_PS)
 
@@ -85,6 +86,7 @@ eco1:
 	$(MAKE) eco1-layout
 	$(MAKE) eco1-repair
 	$(MAKE) eco1-hold
+	$(MAKE) eco1-spacing
 	status=0; \
 	$(MAKE) -j6 views-eco1 VARIANT=eco1 NUM_CORES=1 || status=1; \
 	$(MAKE) views-eco1-update VARIANT=eco1 || status=1; \
@@ -112,3 +114,12 @@ eco1-hold:
 	$(ECO1_ORFS) ECO1_HOLD_MARGIN_PS=$(ECO1_HOLD_MARGIN_PS) run RUN_SCRIPT=eco/eco1/eco1_hold.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco1_hold
 	$(ECO1_ORFS) do-6_report do-gds
+
+# Signal nets that reach nearer a kept wide clock wire than the layer's
+# spacing table allows, routed again with the bands beside the wide wires
+# obstructed; the final report and GDS again when a net was routed
+.PHONY: eco1-spacing
+eco1-spacing:
+	rm -f $(ECO1_RESULTS)/eco1_spacing.routed
+	$(ECO1_ORFS) run RUN_SCRIPT=eco/eco1/eco1_spacing.tcl RUN_LOG_NAME_STEM=6_0_eco1_spacing
+	if [ -f $(ECO1_RESULTS)/eco1_spacing.routed ]; then $(ECO1_ORFS) do-6_report do-gds; fi

@@ -88,7 +88,17 @@ is absent. The ECO writes the flow variant ``eco1``.
    hold at FF is below 5 ps, then the flow writes the report and the GDS
    again. Port budgets count from the register nearest the mean clock
    arrival, which the new wires moved.
-6. The views of release 1.1, the sign-off of ``signoff/pdma_eco1.toml`` with
+6. ``eco1_spacing.tcl`` finds the signal nets that reach nearer a kept wide
+   clock wire (the trunk and fishbone, three times the minimum width on M6
+   and M7) than the layer's spacing table allows: beside each wide segment,
+   a 24 nm band starting at the table's spacing covers the second track,
+   64 nm from the wire, where the table asks 72 nm. The incremental router
+   does not hold its new wires to a kept wide wire's spacing (review row
+   R38). Those nets lose their wires and are routed again with the bands
+   obstructed; the bands are read again on the new wires, and the flow
+   writes the report and the GDS again. On release 1.0's database the
+   stage finds no net.
+7. The views of release 1.1, the sign-off of ``signoff/pdma_eco1.toml`` with
    ``--record``, and the project's own checks on the ECO's database.
 
 ``signoff/pdma_eco1.toml`` holds the ECO's ``[frozen]`` table and its goals.
