@@ -18,8 +18,9 @@
 # wire on the third track. The ECO's wires lie on tracks, so a shape that
 # reaches into a band is nearer the wide wire than the table allows. Every
 # signal net with such a shape loses its wires and is routed again by the
-# project's ECO route, with the bands it reached obstructed where an
-# obstruction breaks no rule with the shapes around it. The obstructions are
+# project's ECO route, with the bands it reached and every band within 10 um
+# of its pins' box obstructed where an obstruction breaks no rule with the
+# shapes around it. The obstructions are
 # taken out after the route, and every band is read again on the routed
 # wires; a net found there starts another round, three at most. On release
 # 1.0's database the stage finds no net. When no net is found nothing is
@@ -33,6 +34,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set band_layers {M6 M7}
 set band_thickness 24
+# Bands within this distance of the pins' box of a net routed again are
+# obstructed too, in um
+set reach_um 10.0
 file delete -force $::env(RESULTS_DIR)/eco1_spacing.routed
 
 # Rectangles of a net's wire on the band layers: {layer xmin ymin xmax ymax
@@ -306,7 +310,8 @@ if {![dict size $found]} {
 set results $::env(RESULTS_DIR)
 
 # Rounds: the nets in a band lose their wires and are routed again, with
-# every band that a round found obstructed where the rules let it be. A net
+# every band that a round found, and every band near their pins, obstructed
+# where the rules let it be. A net
 # routed into another band is found in the next round.
 set hit_bands {}
 set rerouted {}
@@ -327,6 +332,23 @@ while {[dict size $found]} {
     }
     if {$name ni $rerouted} {
       lappend rerouted $name
+    }
+    # Every band near the net's pins as well: the router lays the net anew
+    # and would take the second track beside another wide wire as readily
+    # (on the ECO's database _022277_ went from host_trunk_root_clk's to
+    # host_trunk_1_clk's and host_trunk_centre_clk's, in a first version
+    # that obstructed only the bands a net had reached)
+    set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+    set iterm_boxes [lmap iterm [[$block findNet $name] getITerms] {$iterm getBBox}]
+    set nx0 [expr {[tcl::mathfunc::min {*}[lmap box $iterm_boxes {$box xMin}]] - $reach}]
+    set ny0 [expr {[tcl::mathfunc::min {*}[lmap box $iterm_boxes {$box yMin}]] - $reach}]
+    set nx1 [expr {[tcl::mathfunc::max {*}[lmap box $iterm_boxes {$box xMax}]] + $reach}]
+    set ny1 [expr {[tcl::mathfunc::max {*}[lmap box $iterm_boxes {$box yMax}]] + $reach}]
+    foreach band $bands {
+      lassign $band layer x0 y0 x1 y1
+      if {$x0 < $nx1 && $nx0 < $x1 && $y0 < $ny1 && $ny0 < $y1 && $band ni $hit_bands} {
+        lappend hit_bands $band
+      }
     }
   }
   set obstructions {}
