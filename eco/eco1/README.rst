@@ -94,10 +94,15 @@ is absent. The ECO writes the flow variant ``eco1``.
    a 24 nm band starting at the table's spacing covers the second track,
    64 nm from the wire, where the table asks 72 nm. The incremental router
    does not hold its new wires to a kept wide wire's spacing (review row
-   R38). Those nets lose their wires and are routed again with the bands
-   obstructed; the bands are read again on the new wires, and the flow
-   writes the report and the GDS again. On release 1.0's database the
-   stage finds no net.
+   R38). Those nets lose their wires and are routed again by the project's
+   ECO route, with the bands they reached and every band within 10 um of
+   their pins obstructed, each band cut back where an obstruction would
+   come too near another shape. The bands are read again on the new wires,
+   and the flow writes the report and the GDS again. On release 1.0's
+   database the stage finds no net; on the ECO's database it finds
+   ``_022277_``. A first version obstructed only the bands a net had
+   reached, and the net moved to the second track of the next wide wire in
+   each of three rounds.
 7. The views of release 1.1, the sign-off of ``signoff/pdma_eco1.toml`` with
    ``--record``, and the project's own checks on the ECO's database.
 
