@@ -85,8 +85,8 @@ eco1:
 	$(MAKE) eco1-synth
 	$(MAKE) eco1-layout
 	$(MAKE) eco1-repair
-	$(MAKE) eco1-hold
 	$(MAKE) eco1-spacing
+	$(MAKE) eco1-hold
 	status=0; \
 	$(MAKE) -j6 views-eco1 VARIANT=eco1 NUM_CORES=1 || status=1; \
 	$(MAKE) views-eco1-update VARIANT=eco1 || status=1; \
@@ -117,7 +117,9 @@ eco1-hold:
 
 # Signal nets that reach nearer a kept wide clock wire than the layer's
 # spacing table allows, routed again with the bands beside the wide wires
-# obstructed; the final report and GDS again when a net was routed
+# obstructed; the final report and GDS again when a net was routed. It runs
+# before the shift hold stage, which reads the extraction of the final wires
+# and changes no wire.
 .PHONY: eco1-spacing
 eco1-spacing:
 	rm -f $(ECO1_RESULTS)/eco1_spacing.routed

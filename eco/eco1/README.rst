@@ -83,12 +83,7 @@ is absent. The ECO writes the flow variant ``eco1``.
    footprint, which keeps their places and wires, and a net still over its
    limit may be buffered. Where anything changed, the route of step 3 runs
    again.
-5. ``eco1_hold.tcl`` gives the buffers between an input port and its
-   register a slower threshold flavour of the same footprint where shift
-   hold at FF is below 5 ps, then the flow writes the report and the GDS
-   again. Port budgets count from the register nearest the mean clock
-   arrival, which the new wires moved.
-6. ``eco1_spacing.tcl`` finds the signal nets that reach nearer a kept wide
+5. ``eco1_spacing.tcl`` finds the signal nets that reach nearer a kept wide
    clock wire (the trunk and fishbone, three times the minimum width on M6
    and M7) than the layer's spacing table allows: beside each wide segment,
    a 24 nm band starting at the table's spacing covers the second track,
@@ -103,6 +98,11 @@ is absent. The ECO writes the flow variant ``eco1``.
    ``_022277_``. A first version obstructed only the bands a net had
    reached, and the net moved to the second track of the next wide wire in
    each of three rounds.
+6. ``eco1_hold.tcl`` gives the buffers between an input port and its
+   register a slower threshold flavour of the same footprint where shift
+   hold at FF is below 5 ps, then the flow writes the report and the GDS
+   again. Port budgets count from the register nearest the mean clock
+   arrival, which the new wires moved.
 7. The views of release 1.1, the sign-off of ``signoff/pdma_eco1.toml`` with
    ``--record``, and the project's own checks on the ECO's database.
 

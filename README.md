@@ -366,7 +366,7 @@ signed off.
 | `make report-duty` | the forwarded clocks' duty-cycle distortion by static timing, stage by stage from `clk_g5` to each port, at SS, TT and FF, of the final database or of `CLOCK_ODB` |
 | `make analyses` | rate mux paths in both modes, port slack by edge, pins by edge and power by SRAM, into tables under `runs/` (`POWER_SIGNOFF` names the sign-off folder whose power it reads) |
 | `make views`, `make views-update` | the hand-off views into `build/views`, and the committed ones from there into `views/` |
-| `make eco1` | functional ECO 1 on release 1.0's database of `RUN` (built by `make signoff` when absent), into flow variant `eco1`: the patched copy (`make eco1-src`) and its synthesis (`eco1-synth`), the patch, route, repair, shift hold and spacing stages (`eco1-layout`, `eco1-repair`, `eco1-hold`, `eco1-spacing`), the views of release 1.1 (`views-eco1`, `views-eco1-update`), the sign-off of `signoff/pdma_eco1.toml` with `--record`, and the project's own scripts on the ECO's database |
+| `make eco1` | functional ECO 1 on release 1.0's database of `RUN` (built by `make signoff` when absent), into flow variant `eco1`: the patched copy (`make eco1-src`) and its synthesis (`eco1-synth`), the patch, route, repair, spacing and shift hold stages (`eco1-layout`, `eco1-repair`, `eco1-spacing`, `eco1-hold`), the views of release 1.1 (`views-eco1`, `views-eco1-update`), the sign-off of `signoff/pdma_eco1.toml` with `--record`, and the project's own scripts on the ECO's database |
 | `make model` | the Murphi models, outside CI |
 | `make picture` | the layout pictures of the placed and the final database |
 
