@@ -4,7 +4,7 @@ Foamflower-PDMA design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets, and the fixes below are now in the specification.
 R15 to R17 came from a second reading of the fixed plan, and each of their
-failing cases held against it. R18 to R46 are faults and cases found later, by the
+failing cases held against it. R18 to R47 are faults and cases found later, by the
 bench, the gate-level runs, the model of the allocator as built and the
 sign-off of the routed layout, each with the test or run that covers it.
 The cases were worked with the 16 engines of the plan. They hold in the
@@ -523,6 +523,27 @@ count.
        cancel, and the patch comment counts 15 pops, not 16.
      - ``+test=rx_rotate +then=rx_stale_read`` and sign-off ``faults``
        (``eco1_no_cancel``) on the patched copy, ``make model``
+   * - R47
+     - Release 1.1's first whole sign-off found three M6 spacing markers,
+       64 nm between ``_022277_``, which the functional ECO routed again, and
+       the kept 96 nm wire of ``host_trunk_root_clk``, where the spacing
+       table asks 72 nm: the case of R38. The ECO keeps the clock tree's
+       wires, so R38's remedy, routing every net with a rule again, is not
+       open to it. Two reroutes of the net (M6 and M7 blocked for 2 um
+       around the markers; an 80 nm spacing rule on the net) did not
+       converge.
+     - high
+     - The ECO's spacing stage (``eco/eco1/eco1_spacing.tcl``) reads the
+       wide segments from the wires and marks a 24 nm band beside each, at
+       the table's spacing; a signal net with a shape in a band is routed
+       again by the project's ECO route with every band near its pins
+       obstructed, cut back where an obstruction would come too near
+       another shape, and the bands are read again. Obstructing only the
+       bands the net had reached sent it to the next wide wire in each of
+       three rounds.
+     - sign-off ``routing`` on the ECO's database after the stage (run
+       ``r20``, flow variant ``eco1``): no marker; the stage finds no net on
+       release 1.0's database
 
 All twelve bench runs pass on the RTL with both changes after freeze, and the
 whole sign-off has run on the databases of runs ``final``, ``release``,

@@ -43,11 +43,11 @@ pdma_eco1,core_area_um2,27586
 pdma_eco1,die_area_um2,29400.4
 pdma_eco1,excepted_endpoints,408
 pdma_eco1,exceptions,56
-pdma_eco1,hold_slack_ns,0.003749
+pdma_eco1,hold_slack_ns,0.00373
 pdma_eco1,max_delays_ns,11.7647
 pdma_eco1,period_ns,0.941176
 pdma_eco1,power_mw,76.8586
 pdma_eco1,setup_slack_ns,0.010108
 pdma_eco1,synth_cells,68332
 pdma_eco1,timed_endpoints,103895
-pdma_eco1,wire_length_um,619065
+pdma_eco1,wire_length_um,619075
