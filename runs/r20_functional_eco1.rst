@@ -115,23 +115,45 @@ reroutes of it were tried on the filled database. With M6 and M7 blocked for
 2 um around the markers the router kept 170 violations, since the blocks
 covered wires already there. With a rule of 80 nm spacing on M6 and M7
 (``create_ndr``, ``assign_ndr``) the router went between 3 and 60 violations
-over 15 iterations, and it was stopped for time. The markers stand in
-``signoff/pending``, and the database of release 1.1 is the one after
-``eco1-hold``.
+over 15 iterations, and it was stopped for time.
+
+The spacing stage (``eco1_spacing.tcl``, review row R47) then went in. It
+reads the 131 wide segments of the trunk and fishbone nets from their wires
+and marks a 24 nm band beside each, starting at the 72 nm that the spacing
+table asks: the band covers the second track, 64 nm from the wide wire. On
+the database after ``eco1-hold`` it found ``_022277_`` in two bands of
+``host_trunk_root_clk``, and on release 1.0's database no net. A first
+version obstructed only the bands that the net had reached and routed it
+again with the project's ECO route (``flow/scripts/eco_route.tcl``, which
+also routes again the 41 kept nets that end on a routing window's edge over
+a pin): the router ended clean each time, but the net moved to the second
+track of ``host_trunk_1_clk`` and ``host_trunk_centre_clk`` in the second
+round and of ``host_spine_west_clk`` in the third, and the run was stopped.
+The committed stage obstructs every band within 10 um of the net's pins
+(135 obstructions, each band cut back where it would come nearer another
+shape than the rules allow); one round routed the net clean (300, 37, 5 and
+0 router violations over four iterations) and no net was left in a band.
+Sign-off's routing check on the result passed. The stage ran on a copy of
+the database after ``eco1-hold`` (flow variant ``eco1sp2``, 4 threads),
+whose result was copied into ``eco1``; ``eco1_hold.tcl`` run again after it
+(flow variant ``eco1h``) found no register below its margin and swapped
+nothing, and ``make eco1`` now runs the spacing stage before the shift hold
+stage.
 
 Results
 -------
 
 Release 1.0 is run ``r20`` after its ECO, release 1.1 its flow variant
-``eco1`` after ``eco1-hold``, each signed off whole (the latter with
-``signoff run signoff/pdma_eco1.toml -D run=r20 -j 12 --record``).
+``eco1`` after the spacing stage, each signed off whole (the latter with
+``signoff run signoff/pdma_eco1.toml -D run=r20 -j 10 --record``, SIGNOFF
+PASS with 31 checks passed).
 
 ======================================  =====================  =====================
 figure                                  release 1.0            release 1.1
 ======================================  =====================  =====================
 cells added, moved, removed             n/a                    67, 0, 0
 cells of release 1.0 resized            n/a                    4, threshold only
-nets rerouted                           n/a                    211
+nets rerouted                           n/a                    212
 setup, worst (fast, SS)                 +5.0 ps                +10.1 ps
 hold, worst (shift, FF)                 +3.6 ps                +3.7 ps
 slew, capacitance, fanout               passed                 passed
@@ -142,8 +164,8 @@ power on the workload                   77.51 mW               76.86 mW
 gate-level shortest phase, SS / FF      443.5 / 457.3 ps       443.5 / 457.3 ps
 shortest phase by static timing, SS     442.07 ps (south)      442.07 ps (south)
 instances after routing                 78,769                 78,836
-routing                                 passed                 3 M6 markers, open
-sign-off                                SIGNOFF PASS           SIGNOFF OPEN
+routing                                 passed                 passed
+sign-off                                SIGNOFF PASS           SIGNOFF PASS
 ======================================  =====================  =====================
 
 Every other check of ``signoff/pdma_eco1.toml`` passed: ``bench`` (18 of

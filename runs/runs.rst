@@ -116,6 +116,9 @@ r20, eco1       8           functional ECO, first   +2.9      0           +3.5  
 r20, eco1       8           functional ECO, repair  +10.1     0           +3.7     0         0 / 0  78,836 instances, 61.8%;
                             route and shift hold                                                    3 M6 spacing markers at the
                                                                                                     trunk
+r20, eco1       8           functional ECO,         +10.1     0           +3.7     0         0 / 0  _022277_ routed again away
+                            spacing stage                                                           from the trunk; SIGNOFF PASS
+                                                                                                    (31 checks)
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock
