@@ -146,7 +146,9 @@ Results
 Release 1.0 is run ``r20`` after its ECO, release 1.1 its flow variant
 ``eco1`` after the spacing stage, each signed off whole (the latter with
 ``signoff run signoff/pdma_eco1.toml -D run=r20 -j 10 --record``, SIGNOFF
-PASS with 31 checks passed).
+PASS with 31 checks passed). The release bars, ``signoff run
+signoff/pdma_eco1.toml -D run=r20 -j 10 --release``, ended SIGNOFF PASS
+with 32 checks passed, ``record`` among them with its 28 figures.
 
 ======================================  =====================  =====================
 figure                                  release 1.0            release 1.1
@@ -168,18 +170,25 @@ routing                                 passed                 passed
 sign-off                                SIGNOFF PASS           SIGNOFF PASS
 ======================================  =====================  =====================
 
-Every other check of ``signoff/pdma_eco1.toml`` passed: ``bench`` (18 of
-18, with the chained counterexamples and ``rx_stale_read``), ``gatesim``
-(24 of 24), ``equiv`` against the resynthesized patched RTL, ``rtl``,
-``frozen`` (ports, pins, pin order, outline, placement and clock tree of
-release 1.0's final database), ``goals`` (11 of 11), ``faults``, ``drc``,
-``lvs``, ``clocks``, ``sdc``, ``rebuilt`` (19 views of ``views/eco1``); 30
-checks passed and ``routing`` is open. The power figure is lower because
-the workload run now chains ``cx_no_bind_reads`` after the workload, and
-sign-off takes the activity of the whole run.
-Scan shift passes through all 16 chains, and the four-state reset check of
-the patched RTL passes 216 checks. The own scripts ran on the database after
-``eco1-hold``.
+Every check of ``signoff/pdma_eco1.toml`` passed: ``bench`` (18 of 18,
+with the chained counterexamples and ``rx_stale_read``), ``gatesim`` (24 of
+24), ``equiv`` against the resynthesized patched RTL, ``rtl``, ``frozen``
+(ports, pins, pin order, outline, placement and clock tree of release 1.0's
+final database), ``goals`` (11 of 11), ``faults`` (9 of 9), ``routing``,
+``drc``, ``lvs``, ``slack``, ``electrical``, ``clocks``, ``sdc``,
+``rebuilt`` (19 views of ``views/eco1``); 31 checks passed. The power
+figure is lower because the workload run now chains ``cx_no_bind_reads``
+after the workload, and sign-off takes the activity of the whole run. Hold
+read +3.749 ps before the spacing stage and +3.730 ps after it
+(``cpl_data[39]``, shift at FF), against the goal of +3.601 ps.
+The project's own scripts ran on the database after the spacing stage:
+scan shift passes through all 16 chains (1,052 cycles), ``make
+report-clock`` gives the insertion and skew of the table, ``make
+rate-switch-gate`` fails as listed (443.5 ps low at ``host_clk_south`` at
+SS, 457.3 ps at ``host_clk_north`` at FF), and ``make report-duty`` reads
+442.07 ps at ``host_clk_south`` at SS, as before the stage. The four-state
+reset check of the patched RTL (``make eco1-reset-xcheck``) passes 216
+checks; the RTL did not change with the stage, and it was not run again.
 
 What was not run
 ----------------
@@ -187,8 +196,13 @@ What was not run
 ``make eco1`` was not run in one piece from a clean checkout. The database
 was built by its stages one by one at 4 threads with the committed scripts
 (``make eco1-synth``, ``eco1-layout``, ``eco1-repair`` and ``eco1-hold`` on
-run ``r20``), as ``make eco1`` runs them. The release bars were not run on
-it, since routing is open. ``make signoff`` of release 1.0 did run in one
+run ``r20``, then the spacing stage on a copy, as described above).
+Clean-checkout runs of ``make eco1`` were started four times and stopped:
+at commit 5230d87, without the spacing stage, it reached the report after
+the shift hold stage in 69 minutes at 4 threads; at 9d990be and 6e5b8e3 it
+held versions of the spacing stage and of its order that were then
+changed; at 4b98aaf it was stopped in its repair stage, since it would not
+have ended before this record was written. ``make signoff`` of release 1.0 did run in one
 piece from a clean checkout of commit 3f05eaa (run ``r22``, 3 h 46 min at
 10 threads on a machine shared with other runs): SIGNOFF PASS with 29
 checks, the same figures, and the same netlist and SPEF sums as run ``r20``

@@ -25,9 +25,9 @@ commit 68c96f7 (flow to GDS, ECO, views, the whole sign-off with
 SHA-256 as runs `r19` and `r22` (run `r22` is `make signoff` in one piece
 from a clean checkout of commit 3f05eaa). The release 1.1 column comes
 from the functional ECO on that database, the flow variant `eco1` of run
-`r20` (`make eco1-synth`, `eco1-layout`, `eco1-repair` and `eco1-hold` at 4
-threads, with the committed ECO scripts), and its sign-off with
-`signoff/pdma_eco1.toml`. Bench runs are those of each release's
+`r20` (`make eco1-synth`, `eco1-layout`, `eco1-repair`, `eco1-hold` and the
+spacing stage at 4 threads, with the committed ECO scripts), and its
+sign-off with `signoff/pdma_eco1.toml`. Bench runs are those of each release's
 `design.json` (release 1.1's chains the ECO's tests after its twelve runs),
 and the last column names the check.
 
@@ -56,7 +56,7 @@ and the last column names the check.
 | SLVT share of instances | at most 28% | 5.8% | 5.8% | `make report-clock` |
 | utilization after routing | | 61.8% (78,769 instances) | 61.8% (78,836 instances) | `make report-clock` |
 | global route overflow | none | 0 | 0 (ECO route) | flow, global route |
-| detailed route violations | none | 0 from the router, in the flow and in the ECO; sign-off `routing` passed | 0 from the router in both ECO routes; sign-off `routing` open: 3 M6 spacing markers at the trunk | flow, ECO, sign-off `routing` |
+| detailed route violations | none | 0 from the router, in the flow and in the ECO; sign-off `routing` passed | 0 from the router in the ECO's three routes; sign-off `routing` passed | flow, ECO, sign-off `routing` |
 | DRC with the kit's deck | no class beyond a stock block's | passed | passed | sign-off `drc` |
 | LVS | clean | passed | passed | sign-off `lvs` |
 | static IR drop on the workload | at most 3% | 2.60% (18.2 mV) on VDD | 2.60% (18.2 mV) on VDD | sign-off `ir` |
@@ -66,18 +66,22 @@ and the last column names the check.
 
 ## Status
 
-**Release 1.1**, functional ECO 1 on release 1.0's layout, is not signed
-off. Its database (flow variant `eco1` of run `r20`) was signed off whole
-with `signoff run signoff/pdma_eco1.toml -D run=r20 -j 12 --record`, which
-ended **SIGNOFF OPEN**: every check passed but `routing`, where three M6
-spacing markers between `_022277_`, which the ECO's route laid anew, and
-the kept three-times-wide trunk wire `host_trunk_root_clk` stand open in
-`signoff/pending` after two reroutes of that net that did not converge.
-Its figures are in `runs/signoff.csv` under `pdma_eco1`. The release bars
-(`--release`) were not run, since an item is open, and `make eco1` has not
-run in one piece from a clean checkout. Setup and hold are better than
-release 1.0's (+10.1 and +3.7 ps), and the two misses of release 1.0 stand
-as listed, with `host_clk` insertion 0.1 ps higher at the fast rate.
+**Release 1.1**, functional ECO 1 on release 1.0's layout, is signed off.
+Its database (flow variant `eco1` of run `r20`, after the ECO's spacing
+stage) was signed off whole with `signoff run signoff/pdma_eco1.toml -D
+run=r20 -j 10 --record`, which ended **SIGNOFF PASS** (31 checks passed;
+`antenna`, `levels` and `record` had nothing to judge), and so did the
+release bars: `signoff run signoff/pdma_eco1.toml -D run=r20 -j 10
+--release` ended **SIGNOFF PASS**, 32 checks passed, `record` among them with the 28
+figures of `runs/signoff.csv`. Its figures are in `runs/signoff.csv` under `pdma_eco1`, and
+no item of `pdma_eco1` is listed in `signoff/pending`. The three M6
+spacing markers of its first sign-off, between `_022277_` and the kept
+three-times-wide trunk wire `host_trunk_root_clk`, are gone: the ECO's
+spacing stage routes such nets again away from the wide wires (review row
+R47). Setup and hold are better than release 1.0's (+10.1 and +3.7 ps), and
+the two misses of release 1.0 stand as listed, with `host_clk` insertion
+0.1 ps higher at the fast rate. `make eco1` has not run in one piece from a
+clean checkout: the database was built by its stages one by one.
 
 **Release 1.0** is commit 9ddad31. Its database is that of run
 `r20`, which `make signoff RUN=r20 NUM_CORES=10` built in one piece from a
@@ -125,7 +129,7 @@ test of the stale read at full size, which fails on release 1.0's RTL and
 netlist; the fix as a patch of a copy, with the allocator model's fix and a
 review row; eight counterexample runs of the protocol models, each with a
 fault that fails it; the layout ECO with no placed cell moved; its whole
-sign-off but routing; its views, with early and late models and forwarded
+sign-off and the release bars; its views, with early and late models and forwarded
 clock arcs; scan shift, the four-state reset check, the clock and duty-cycle
 reports and the gate-level rate switch on its database.
 
@@ -146,7 +150,14 @@ Open:
 * Functional ECO 1: `make eco1` has not run in one piece from a clean
   checkout. Release 1.1's database was built by its stages one by one at 4
   threads with the committed scripts, on run `r20`'s database (run record
-  "Functional ECO 1 on release 1.0's layout"). `host_clk` insertion at the
+  "Functional ECO 1 on release 1.0's layout"); the spacing stage ran on a
+  copy of the database after the shift hold stage, and the shift hold
+  stage run again after it swapped nothing, where `make eco1` now runs the
+  spacing stage first. Clean-checkout runs of `make eco1` were started four
+  times and stopped: three held scripts that were changed after them (one
+  without the spacing stage, which had reached the shift hold stage's
+  report after 69 minutes), and the last, at commit 4b98aaf, would not have
+  ended before this status was written and was stopped in its repair stage. `host_clk` insertion at the
   fast rate reads 374.1 ps on it, 0.1 ps above release 1.0's listed 374.0
   ps, with the clock tree's cells and wires unchanged; the coupling of the
   new wires was not traced to a clock net.
@@ -180,7 +191,9 @@ which a pop of its queue takes the slot it names. The frozen RTL, bench and
 flow scripts are release 1.0's, so `make signoff` still rebuilds release
 1.0 (run `r22` did, at commit 3f05eaa, with the same netlist as run `r20`
 and SIGNOFF PASS), and the fix is a patch that `make eco1-src` applies to a
-copy. What it holds:
+copy. Its database (flow variant `eco1` of run `r20`) passed `signoff run
+signoff/pdma_eco1.toml -D run=r20 --release` (SIGNOFF PASS, 32 checks).
+What it holds:
 
 * the patched RTL and bench, whose twelve runs now chain the test of the
   fault (`+test=rx_rotate +then=rx_stale_read`) and eight runs of the
@@ -196,6 +209,9 @@ copy. What it holds:
   the same footprint (a buffer on release 1.0's worst setup path and the
   driver of a net over its slew limit, both slowed by the coupling of the
   new wires, and two input buffers against shift hold);
+* the ECO's spacing stage, which found `_022277_` on the second track beside
+  the kept three-times-wide trunk wire and routed it again with the bands
+  beside the wide wires near its pins obstructed;
 * `signoff/pdma_eco1.toml`, which includes the locked
   `signoff/pdma_eco1.limits.toml` (release 1.0's limits), with its
   `[frozen]` table (ports, pins, pin order, outline, placement and clock tree
@@ -250,8 +266,11 @@ and outline).
   checks, not the script, prove the patched netlist. The patch session
   times nothing with routed wires, and its placement put new wires beside
   release 1.0's worst path and one slow net, which four threshold swaps of
-  release 1.0's cells then mended. Its spacing stage names the net and the
-  markers of this database, found by sign-off's routing check.
+  release 1.0's cells then mended. Its spacing stage finds a net too near
+  a kept wide wire by bands on the second track beside each wide segment,
+  which holds for wires on the tracks; it obstructs only the bands within
+  10 um of the pins of the nets it routes again, and reads every band again
+  afterwards.
 * Transmit reaches the goal only with a maximum read size of 256 B or more,
   since 128 tags of 128 B keep too little in flight.
 * The move to eight engines, the ring layout and the two RTL changes after
