@@ -8,8 +8,8 @@ export FLOW_HOME
 # of one run.
 RUN ?= base
 NUM_CORES ?= 8
-# Threads of the whole sign-off at the end of make signoff and make eco1. A
-# check changes no layout, so its thread count may differ from the flow's.
+# Threads of the whole sign-off at the end of make signoff. A check changes
+# no layout, so its thread count may differ from the flow's.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 FLOW_WORK = build/flow/$(RUN)
 VARIANT ?= base
@@ -31,13 +31,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth floorplan place cts route finish:
 	$(ORFS) $@
 
-# CI on every landing: the bench, its mutants and coverage, the bench of the
-# functional ECO's patched copy, then the flow through placement. The sign-off runs get folders of their own, since a run empties
-# its folder.
+# CI on every landing: the bench, its mutants and coverage, then the flow
+# through placement. The sign-off run gets a folder of its own, since a run
+# empties its folder.
 ci:
 	signoff run signoff/pdma.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) eco1-src
-	signoff run signoff/pdma_eco1.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff/ci_eco1
 	$(MAKE) reset-xcheck
 	$(MAKE) ci-place
 
@@ -171,5 +169,3 @@ signoff:
 include flow/rate_switch.mk
 include flow/analyses.mk
 include flow/views.mk
-include flow/views_eco1.mk
-include flow/eco1.mk

@@ -91,23 +91,25 @@
       "tb/pdma_tb_pkg.sv",
       "tb/pdma_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=rate_switch",
-      "+test=reset_host",
-      "+test=reset_cfg",
+      "+test=workload +then=cx_no_bind_reads",
+      "+test=latency +then=cx_block_bypass",
+      "+test=rate_switch +then=cx_one_engine",
+      "+test=reset_host +then=cx_no_spacing_unchecked",
+      "+test=reset_cfg +then=cx_no_read_ahead",
       "+test=reset_clk",
       "+test=rx_drops +then=rx_burst",
       "+test=rx_chain +then=rx_refill",
-      "+test=rx_rotate",
-      "+test=tx_cases",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=rx_rotate +then=rx_stale_read",
+      "+test=tx_cases +then=cx_no_spacing",
+      "+test=random +seed=1 +then=cx_burst_drop_no_takeover",
+      "+test=random +seed=2 +then=cx_no_queue_tags"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,6 +87,7 @@ module pdma_rx #(
   logic [51:0] append_block;
   logic pop_valid;
   logic [5:0] pop_queue;
+  logic [3:0] pop_slot;
 
   logic return_valid;
   logic return_ready;
@@ -155,6 +156,7 @@ module pdma_rx #(
     .append_block(append_block),
     .pop_valid(pop_valid),
     .pop_queue(pop_queue),
+    .pop_slot(pop_slot),
     .packet_valid(packet_valid),
     .packet_accept(packet_accept),
     .packet_buffer(packet_buffer),
@@ -206,6 +208,7 @@ module pdma_rx #(
     .append_block(append_block),
     .pop_valid(pop_valid),
     .pop_queue(pop_queue),
+    .pop_slot(pop_slot),
     .ev_ring_overflow(ev_ring_overflow)
   );
 

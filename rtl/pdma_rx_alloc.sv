@@ -46,6 +46,7 @@ module pdma_rx_alloc #(
   input  logic [51:0] append_block,
   output logic pop_valid,
   output logic [5:0] pop_queue,
+  output logic [3:0] pop_slot,
 
   // packet decisions
   output logic packet_valid,
@@ -126,6 +127,7 @@ module pdma_rx_alloc #(
   logic [56:0] engine_pointer [NUM_ENGINES];
   logic [NUM_ENGINES-1:0] engine_accept;
   logic [NUM_ENGINES-1:0] engine_popped;
+  logic [3:0] engine_head [NUM_ENGINES];
   logic [55:0] engine_buffer [NUM_ENGINES];
   logic [55:0] engine_next [NUM_ENGINES];
   logic [NUM_ENGINES-1:0] engine_need;
@@ -384,6 +386,7 @@ module pdma_rx_alloc #(
       .step(step),
       .accept(engine_accept[engine]),
       .popped(engine_popped[engine]),
+      .head_slot(engine_head[engine]),
       .buffer(engine_buffer[engine]),
       .next(engine_next[engine]),
       .bind_read_valid(bind_read_valid),
@@ -426,6 +429,16 @@ module pdma_rx_alloc #(
 
   always_ff @(posedge clk) begin
     pop_queue <= stage3_queue;
+  end
+
+  // the popped slot is the popping engine's ring head
+  always_comb begin
+    pop_slot = '0;
+    for (int engine = 0; engine < NUM_ENGINES; engine++) begin
+      if (engine_popped[engine]) begin
+        pop_slot = pop_slot | engine_head[engine];
+      end
+    end
   end
 
   // the decision goes straight into the write builder's packet queue

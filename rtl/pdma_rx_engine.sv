@@ -33,6 +33,7 @@ module pdma_rx_engine (
   input  logic [3:0] step,
   output logic accept,
   output logic popped,
+  output logic [3:0] head_slot,
   output logic [55:0] buffer,
   output logic [55:0] next,
 
@@ -121,6 +122,7 @@ module pdma_rx_engine (
 
   assign current = {current_valid, current_address};
   assign pointer = {pointer_valid, pointer_address};
+  assign head_slot = head;
   assign head_plus_one = head + 4'd1;
   assign head_plus_two = head + 4'd2;
 

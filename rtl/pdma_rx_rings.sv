@@ -55,6 +55,7 @@ module pdma_rx_rings (
   output logic [51:0] append_block,
   input  logic pop_valid,
   input  logic [5:0] pop_queue,
+  input  logic [3:0] pop_slot,
 
   output logic ev_ring_overflow
 );
@@ -87,6 +88,7 @@ module pdma_rx_rings (
   logic held_request;
   logic [5:0] held_request_queue;
   logic [3:0] held_request_slot;
+  logic request_cancel;
   logic request_issue;
   logic request_drop;
   logic [MACROS-1:0] request_port;
@@ -186,11 +188,19 @@ module pdma_rx_rings (
   assign request_drop = held_request & ~request_issue & request_valid;
   assign request_port = request_issue ? (MACROS'(1) << held_request_queue[1:0]) : '0;
 
+  // A held read can wait while its queue is evicted, bound again and popped on.
+  // Once its slot is popped, the read could land 15 or more pops later in the
+  // window of the slot's next pass, so it is cancelled then, without an answer.
+  // No engine waits for one, since an engine pops a slot only with its block in
+  // hand.
+  assign request_cancel = held_request & pop_valid & (pop_queue == held_request_queue)
+    & (pop_slot == held_request_slot);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       held_request <= 1'b0;
     end else begin
-      held_request <= (held_request & ~request_issue) | request_valid;
+      held_request <= (held_request & ~request_issue & ~request_cancel) | request_valid;
     end
   end
 

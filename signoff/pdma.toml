@@ -1,4 +1,4 @@
-include = "signoff/pdma.limits.toml"
+include = ["signoff/pdma.limits.toml", "signoff/pdma_counterexamples.toml"]
 design = "design.json"
 
 # The database sign-off reads: the run, its flow variant (eco after the ECO

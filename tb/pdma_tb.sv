@@ -2615,6 +2615,9 @@ module pdma_tb;
     check_registers();
   endtask
 
+  // tests of the functional ECO
+`include "pdma_tb_eco1.svh"
+
   // Each test runs in its own process, which keeps Verilator's generated code small.
   bit running = 0;
   bit finished = 0;
@@ -2631,6 +2634,8 @@ module pdma_tb;
       test_rx_refill();
     else if (then_name == "rx_burst")
       test_rx_burst();
+    else if (eco1_test(then_name))
+      eco1_run(then_name);
     else if (then_name != "")
       fail($sformatf("unknown test %s", then_name));
     then_finished = 1;
@@ -2707,7 +2712,7 @@ module pdma_tb;
     note($sformatf("test %s, seed %0d, clk_g5 period %0d ps", test_name, seed, g5_period_ps));
     if (!(test_name inside {"workload", "latency", "rate_switch", "reset_host", "reset_cfg", "reset_clk",
                             "rx_drops", "rx_chain", "rx_refill", "rx_burst", "rx_rotate", "tx_cases", "random",
-                            "power_cycle"}))
+                            "power_cycle"}) && !eco1_test(test_name))
       fail($sformatf("unknown test %s", test_name));
     running = 1;
     wait (finished);

@@ -1,0 +1,49 @@
+# Counterexamples of the protocol models as runs of the bench, each chained
+# after a run of design.json (the bench has twelve runs at most). Each fault
+# takes one feature out of the RTL and fails the run of its case.
+
+[[fault]]
+name = "cx_no_bind_reads"
+patch = "tests/faults/cx_no_bind_reads.patch"
+fails = "bench:run/test=workload,then=cx_no_bind_reads"
+
+[[fault]]
+name = "cx_block_bypass"
+patch = "tests/faults/cx_block_bypass.patch"
+fails = "bench:run/test=latency,then=cx_block_bypass"
+
+[[fault]]
+name = "cx_no_spacing"
+patch = "tests/faults/cx_no_spacing.patch"
+fails = "bench:run/test=tx_cases,then=cx_no_spacing"
+
+[[fault]]
+name = "cx_no_spacing_unchecked"
+patch = "tests/faults/cx_no_spacing_unchecked.patch"
+fails = "bench:run/test=reset_host,then=cx_no_spacing_unchecked"
+
+[[fault]]
+name = "cx_one_engine"
+patch = "tests/faults/cx_one_engine.patch"
+fails = "bench:run/test=rate_switch,then=cx_one_engine"
+
+[[fault]]
+name = "cx_no_read_ahead"
+patch = "tests/faults/cx_no_read_ahead.patch"
+fails = "bench:run/test=reset_cfg,then=cx_no_read_ahead"
+
+[[fault]]
+name = "cx_burst_drop_no_takeover"
+patch = "tests/faults/cx_burst_drop_no_takeover.patch"
+fails = "bench:run/test=random,seed=1,then=cx_burst_drop_no_takeover"
+
+[[fault]]
+name = "cx_no_queue_tags"
+patch = "tests/faults/cx_no_queue_tags.patch"
+fails = "bench:run/test=random,seed=2,then=cx_no_queue_tags"
+
+# The ring read cancel taken out again
+[[fault]]
+name = "cx_no_cancel"
+patch = "tests/faults/cx_no_cancel.patch"
+fails = "bench:run/test=rx_rotate,then=rx_stale_read"
