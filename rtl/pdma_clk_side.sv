@@ -17,7 +17,6 @@ module pdma_clk_side #(
   input  logic other_pass,
   output logic pass,
   output logic clock_ok,
-  output logic gate_enable,
   output logic gated_clk
 );
 
@@ -87,8 +86,6 @@ module pdma_clk_side #(
         pass <= ~pass;
     end
   end
-
-  assign gate_enable = enable;
 
   pdma_clock_gate u_gate (
     .clk(clk),

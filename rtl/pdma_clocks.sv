@@ -3,8 +3,8 @@
 // an OR of the two gated clocks), followed by the scan clock mux. The host reset comes
 // from host_rst_n and from the mux, which holds clock_ok low from clk_rst_n until its
 // clock has run again. host_hold rises a cycle before host_rst and falls a cycle after it.
-// While clk_rst_n is low and neither gate passes its clock, host_hold is set and the
-// clock-ok synchronizers are cleared without a clock.
+// While clk_rst_n is low, host_hold is set and the clock-ok synchronizers are cleared
+// without a clock.
 module pdma_clocks (
   input  logic clk_g5,
   input  logic clk_g4,
@@ -28,8 +28,6 @@ module pdma_clocks (
   logic slow_pass;
   logic fast_ok;
   logic slow_ok;
-  logic fast_enable;
-  logic slow_enable;
   logic stopped_clear_n;
   logic fast_gated;
   logic slow_gated;
@@ -56,7 +54,6 @@ module pdma_clocks (
     .other_pass(slow_pass),
     .pass(fast_pass),
     .clock_ok(fast_ok),
-    .gate_enable(fast_enable),
     .gated_clk(fast_gated)
   );
 
@@ -71,7 +68,6 @@ module pdma_clocks (
     .other_pass(fast_pass),
     .pass(slow_pass),
     .clock_ok(slow_ok),
-    .gate_enable(slow_enable),
     .gated_clk(slow_gated)
   );
 
@@ -115,14 +111,13 @@ module pdma_clocks (
     .reset(host_reset_synced)
   );
 
-  // At power-up the mux can stay stopped for all of clk_rst_n, and without a clock the
-  // host domain would keep its power-up state until host_clk starts. We therefore set
-  // host_hold and clear the clock-ok synchronizers directly while clk_rst_n is low and
-  // neither gate is enabled. While a gate runs, the clear waits, so that the outputs
-  // still change only on host_clk edges. When it ends, every D input equals its flop's
-  // state, and host_clk starts at least a rate clock period later. In test mode scan_clk
-  // always runs and the clock reset follows the pin, so the clear is held off.
-  assign stopped_clear_n = clk_rst_n | test_mode | fast_enable | slow_enable;
+  // clk_rst_n sets host_hold and clears the clock-ok synchronizers without a clock, so
+  // the ports are held from the pin's fall even when host_clk is stopped at power-up and
+  // the gate enables power up set. When the pin rises, the clock reset request is 1 and
+  // host_rst is set or host_clk has not run, so every flip-flop the clear acts on already
+  // has a D equal to its state. In test mode scan_clk always runs and the clock reset
+  // follows the pin, so the clear is held off.
+  assign stopped_clear_n = clk_rst_n | test_mode;
 
   pdma_sync_clear u_fast_ok_sync (
     .clk(host_clk),

@@ -61,17 +61,10 @@ reason = "the rate select pin is asynchronous and enters one two-stage synchroni
 
 [[crossing]]
 scheme = "other"
-from = ["clk_rst_n", "u_clocks.u_fast.gate_enable", "u_clocks.u_slow.gate_enable"]
-to = ["u_clocks.host_hold"]
+from = ["clk_rst_n"]
+to = ["u_clocks.host_hold", "u_clocks.u_fast_ok_sync.sync_stage*", "u_clocks.u_slow_ok_sync.sync_stage*"]
 modes = ["fast", "slow"]
-reason = "host_hold is set without a clock only while clk_rst_n and both gate enables of the rate mux are low, that is while host_clk is stopped, so that a mux that stays stopped through clk_rst_n at power-up still starts with the host domain held; when the set ends, the clock reset request is 1 and host_hold's D already equals its state"
-
-[[crossing]]
-scheme = "other"
-from = ["u_clocks.u_fast.gate_enable", "u_clocks.u_slow.gate_enable"]
-to = ["u_clocks.u_fast_ok_sync.sync_stage*", "u_clocks.u_slow_ok_sync.sync_stage*"]
-modes = ["fast", "slow"]
-reason = "the same condition clears the two clock-ok synchronizers, and the gate enables only hold the clear off while a gate runs; when an enable rises with clk_rst_n low, the second stages' D equals their cleared state and the first stages' D (clock_ok) has been low since the second rate clock edge of clk_rst_n"
+reason = "clk_rst_n sets host_hold and clears the two clock-ok synchronizers without a clock, so that the ports are held from the pin's fall also when host_clk is stopped at power-up with a gate enable set; the set may come at any time against host_clk, and the host domain enters reset at the next edges and is cleared again by host_rst; when the pin rises, host_hold's and the second stages' D equal their state, and the first stages' D (clock_ok) has been low since the second rate clock edge of the pin"
 
 [[crossing]]
 scheme = "reset"

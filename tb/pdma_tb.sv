@@ -2615,8 +2615,15 @@ module pdma_tb;
     check_registers();
   endtask
 
+  // A rate clock stops low after its current cycle while its flag is set.
+  bit g5_stopped = 0;
+  bit g4_stopped = 0;
+
   // tests of the functional ECO
 `include "pdma_tb_eco1.svh"
+
+  // tests of the register, read size and power-up fixes
+`include "pdma_tb_fixes.svh"
 
   // Each test runs in its own process, which keeps Verilator's generated code small.
   bit running = 0;
@@ -2636,9 +2643,26 @@ module pdma_tb;
       test_rx_burst();
     else if (eco1_test(then_name))
       eco1_run(then_name);
+    else if (fix_test(then_name))
+      fix_run(then_name);
     else if (then_name != "")
       fail($sformatf("unknown test %s", then_name));
     then_finished = 1;
+  end
+
+  // a third test with +then2=NAME
+  string then2_name = "";
+  bit    then2_finished = 0;
+
+  initial begin
+    wait (then_finished);
+    if (then2_name != "")
+      test_name = then2_name;
+    if (fix_test(then2_name))
+      fix_run(then2_name);
+    else if (then2_name != "")
+      fail($sformatf("unknown test %s", then2_name));
+    then2_finished = 1;
   end
 
   initial begin wait (running); if (test_name == "workload") begin test_workload(); finished = 1; end end
@@ -2662,6 +2686,7 @@ module pdma_tb;
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("then2=%s", then2_name));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("period_ns=%f", period_ns));
     g5_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
@@ -2677,6 +2702,8 @@ module pdma_tb;
 
     fork
       forever begin
+        if (g5_stopped)
+          wait (!g5_stopped);
         clk_g5 = 1;
         #(real'(g5_high_ps) / 1000.0);
         clk_g5 = 0;
@@ -2686,6 +2713,8 @@ module pdma_tb;
       begin
         #(0.1 + real'(random.below(1800)) / 1000.0);
         forever begin
+          if (g4_stopped)
+            wait (!g4_stopped);
           clk_g4 = 1;
           #0.941;
           clk_g4 = 0;
@@ -2712,11 +2741,12 @@ module pdma_tb;
     note($sformatf("test %s, seed %0d, clk_g5 period %0d ps", test_name, seed, g5_period_ps));
     if (!(test_name inside {"workload", "latency", "rate_switch", "reset_host", "reset_cfg", "reset_clk",
                             "rx_drops", "rx_chain", "rx_refill", "rx_burst", "rx_rotate", "tx_cases", "random",
-                            "power_cycle"}) && !eco1_test(test_name))
+                            "power_cycle"}) && !eco1_test(test_name) && !fix_test(test_name))
       fail($sformatf("unknown test %s", test_name));
     running = 1;
     wait (finished);
     wait (then_finished);
+    wait (then2_finished);
     finish_run();
   end
 
