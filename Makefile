@@ -36,6 +36,7 @@ synth floorplan place cts route finish:
 # empties its folder.
 ci:
 	signoff run signoff/pdma.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(MAKE) report-clock-cases
 	$(MAKE) reset-xcheck
 	$(MAKE) ci-place
 
@@ -129,21 +130,39 @@ report-place:
 scan-shift:
 	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v
 
-# host_clk insertion and skew at both rates, SLVT share and utilization of
-# the final database, or of CLOCK_ODB
 CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+# host_clk insertion and skew at both rates, SLVT share and utilization of
+# the final database, or of CLOCK_ODB. The target fails when a target is
+# missed or a figure is absent.
 report-clock:
+	status=0; \
 	$(ORFS) run RUN_SCRIPT=flow/scripts/report_clock.tcl RUN_LOG_NAME_STEM=report_clock \
-	  ODB=$(CLOCK_ODB)
-	@grep -E "PASS|MISS|FAIL" $(FLOW_LOGS)/report_clock.log
+	  ODB=$(CLOCK_ODB) > /dev/null || status=1; \
+	grep -E "^(PASS|MISS|FAIL)" $(FLOW_LOGS)/report_clock.log || status=1; \
+	exit $$status
+
+# The judgement of make report-clock on figures alone: the figures of
+# tests/cases/report_clock_met.figures pass, and each file of missed figures
+# must fail.
+.PHONY: report-clock-cases
+report-clock-cases:
+	CLOCK_FIGURES=tests/cases/report_clock_met.figures openroad -no_init -no_splash -exit flow/scripts/report_clock.tcl | grep -E "^(PASS|MISS|FAIL)"
+	for case in tests/cases/report_clock_missed_*.figures; do \
+	  if CLOCK_FIGURES=$$case openroad -no_init -no_splash -exit flow/scripts/report_clock.tcl > build/report_clock_case.log 2>&1; then \
+	    echo "$$case: passed, but misses a target"; exit 1; \
+	  fi; \
+	  grep -E "^(MISS|FAIL)" build/report_clock_case.log | sed "s#^#$$case: #"; \
+	done
 
 # Duty-cycle distortion of host_clk at the forwarded clock ports by static
 # timing, stage by stage, at SS, TT and FF, of the final database or of
 # CLOCK_ODB
 report-duty:
+	status=0; \
 	$(ORFS) run RUN_SCRIPT=flow/scripts/report_duty.tcl RUN_LOG_NAME_STEM=report_duty \
-	  ODB=$(CLOCK_ODB)
-	@grep -E "^(PASS|MISS|FAIL)" $(FLOW_LOGS)/report_duty.log
+	  ODB=$(CLOCK_ODB) > /dev/null || status=1; \
+	grep -E "^(PASS|MISS|FAIL)" $(FLOW_LOGS)/report_duty.log || status=1; \
+	exit $$status
 
 # The whole flow to GDS, the ECO on the routed database, the whole sign-off
 # of the ECO's database with its figures written to runs/signoff.csv, the

@@ -11,7 +11,11 @@ proc ps {seconds} {
   return [sta::time_sta_ui $seconds]
 }
 
-if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
+if {[info exists ::env(CLOCK_FIGURES)]} {
+  if {![file exists $::env(CLOCK_FIGURES)]} {
+    fail "no figures file $::env(CLOCK_FIGURES)"
+  }
+} elseif {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
   fail "no database: set ODB to an .odb after the clock tree or routing"
 }
 
@@ -110,69 +114,102 @@ if {[info exists ::env(CLOCK_MODE)]} {
   exit 0
 }
 
-# Cell counts and areas
-read_db $::env(ODB)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
-
-# Fillers and tap cells are physical only and count in neither figure.
-set instances 0
-set slvt 0
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-    continue
-  }
-  incr instances
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-}
-if {!$instances} {
-  fail "no instances in $::env(ODB)"
-}
-set figures [dict create]
-dict set figures slvt_pct [expr {100.0 * $slvt / $instances}]
-dict set figures utilization_pct [expr {100.0 * $cell_area / $core_area}]
-
-# Mode sessions
-set failed 0
-foreach mode {fast slow} {
-  set ::env(CLOCK_MODE) $mode
-  set status [catch {exec [info nameofexecutable] -no_init -no_splash -exit \
-    -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
-    [file normalize [info script]] 2>@1} output]
-  unset ::env(CLOCK_MODE)
-  set found 0
-  set reason 0
-  foreach line [split $output \n] {
-    if {[regexp {^FIGURE (\S+) (\S+) (\S+)$} $line -> figure_mode key value]} {
-      dict set figures $figure_mode,$key $value
-      incr found
-    } elseif {[regexp {^(FAIL|latest|earliest|parasitics)} $line]} {
-      puts "$mode: $line"
-      incr reason [string match FAIL* $line]
+# Figures of a file
+# CLOCK_FIGURES names a file of the FIGURE lines that a measurement writes, so
+# that the judgement below can be run on figures alone.
+if {[info exists ::env(CLOCK_FIGURES)]} {
+  set source_name $::env(CLOCK_FIGURES)
+  set figures [dict create]
+  set channel [open $::env(CLOCK_FIGURES)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^FIGURE (\S+) (\S+) (\S+)$} $line -> scope key value]} {
+      dict set figures $scope,$key $value
+    } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
+      fail "unread line in $::env(CLOCK_FIGURES): $line"
     }
   }
-  if {$status || !$found} {
-    if {!$reason} {
-      puts [join [lrange [split $output \n] end-15 end] \n]
+  close $channel
+} else {
+  set source_name $::env(ODB)
+  # Cell counts and areas
+  read_db $::env(ODB)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+
+  # Fillers and tap cells are physical only and count in neither figure.
+  set instances 0
+  set slvt 0
+  set cell_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
     }
-    puts "FAIL $mode session ended without its figures"
-    set failed 1
+    incr instances
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
+  if {!$instances} {
+    fail "no instances in $::env(ODB)"
+  }
+  set figures [dict create]
+  dict set figures all,instances $instances
+  dict set figures all,slvt_pct [expr {100.0 * $slvt / $instances}]
+  dict set figures all,utilization_pct [expr {100.0 * $cell_area / $core_area}]
+
+  # Mode sessions
+  set failed 0
+  foreach mode {fast slow} {
+    set ::env(CLOCK_MODE) $mode
+    set status [catch {exec [info nameofexecutable] -no_init -no_splash -exit \
+      -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
+      [file normalize [info script]] 2>@1} output]
+    unset ::env(CLOCK_MODE)
+    set found 0
+    set reason 0
+    foreach line [split $output \n] {
+      if {[regexp {^FIGURE (\S+) (\S+) (\S+)$} $line -> figure_mode key value]} {
+        dict set figures $figure_mode,$key $value
+        incr found
+      } elseif {[regexp {^(FAIL|latest|earliest|parasitics)} $line]} {
+        puts "$mode: $line"
+        incr reason [string match FAIL* $line]
+      }
+    }
+    if {$status || !$found} {
+      if {!$reason} {
+        puts [join [lrange [split $output \n] end-15 end] \n]
+      }
+      puts "FAIL $mode session ended without its figures"
+      set failed 1
+    }
+  }
+  if {$failed} {
+    exit 1
+  }
+
+  # Figures file
+  set channel [open [file join $::env(LOG_DIR) report_clock.figures] w]
+  foreach key [lsort [dict keys $figures]] {
+    puts $channel "FIGURE [string map {, " "} $key] [dict get $figures $key]"
+  }
+  close $channel
 }
-if {$failed} {
-  exit 1
+foreach key {fast,insertion_max_ps fast,insertion_mean_ps fast,insertion_min_ps fast,skew_ps fast,registers
+             slow,insertion_max_ps slow,insertion_mean_ps slow,insertion_min_ps slow,skew_ps slow,registers
+             all,slvt_pct all,utilization_pct all,instances} {
+  if {![dict exists $figures $key]} {
+    fail "no figure $key"
+  }
 }
 
 # Table
 puts ""
-puts "host_clk tree of $::env(ODB), slow corner"
+puts "host_clk tree of $source_name, slow corner"
 puts [format "%-24s %10s %10s %10s" "" fast slow target]
 foreach {label key target} [list \
   "insertion max (ps)" insertion_max_ps [dict get $targets insertion_ps] \
@@ -182,18 +219,26 @@ foreach {label key target} [list \
   "registers" registers ""] {
   puts [format "%-24s %10s %10s %10s" $label [dict get $figures fast,$key] [dict get $figures slow,$key] $target]
 }
-puts [format "%-24s %10.1f %21s" "SLVT share (%)" [dict get $figures slvt_pct] [dict get $targets slvt_pct]]
-puts [format "%-24s %10.1f" "utilization (%)" [dict get $figures utilization_pct]]
-puts [format "%-24s %10d" "instances" $instances]
+puts [format "%-24s %10.1f %21s" "SLVT share (%)" [dict get $figures all,slvt_pct] [dict get $targets slvt_pct]]
+puts [format "%-24s %10.1f" "utilization (%)" [dict get $figures all,utilization_pct]]
+puts [format "%-24s %10d" "instances" [dict get $figures all,instances]]
 puts ""
 
 # Targets
+# Any target missed fails the report, so make signoff fails with it.
+set misses 0
 proc judge {name value limit unit} {
   set verdict [expr {$value <= $limit ? "PASS" : "MISS"}]
   puts [format "%s %s %.1f %s, target %s %s" $verdict $name $value $unit $limit $unit]
+  return [expr {$verdict eq "MISS"}]
 }
 foreach mode {fast slow} {
-  judge "host_clk skew $mode" [dict get $figures $mode,skew_ps] [dict get $targets skew_ps] ps
-  judge "host_clk insertion $mode" [dict get $figures $mode,insertion_max_ps] [dict get $targets insertion_ps] ps
+  incr misses [judge "host_clk skew $mode" [dict get $figures $mode,skew_ps] [dict get $targets skew_ps] ps]
+  incr misses [judge "host_clk insertion $mode" [dict get $figures $mode,insertion_max_ps] [dict get $targets insertion_ps] ps]
 }
-judge "SLVT share" [dict get $figures slvt_pct] [dict get $targets slvt_pct] %
+incr misses [judge "SLVT share" [dict get $figures all,slvt_pct] [dict get $targets slvt_pct] %]
+if {$misses} {
+  puts "FAIL $misses of 5 targets missed"
+  exit 1
+}
+puts "PASS 5 of 5 targets met"

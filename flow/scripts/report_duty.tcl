@@ -209,4 +209,11 @@ foreach entry $figures {
   set shortest [expr {min($high, $low)}]
   set verdict [expr {$shortest >= $limit_ps ? "PASS" : "MISS"}]
   puts [format "%s %s shortest phase at %s %.2f ps, limit %.1f ps" $verdict $port $corner $shortest $limit_ps]
+  incr misses [expr {$verdict eq "MISS"}]
+}
+
+# A phase under the limit fails the report, so make signoff fails with it.
+if {$misses} {
+  puts "FAIL $misses of [llength $figures] phases under the limit"
+  exit 1
 }
