@@ -1,4 +1,6 @@
 # Functional ECO 1: the stale ring read fixed on release 1.0's layout
+# Outside the build since release 1.2, whose sources carry the fix: these
+# targets run at commit 54c8390, where the Makefile includes this file.
 #
 # The frozen RTL, bench and flow scripts stay as they are. The patches in
 # eco/eco1 go onto a copy of the RTL, bench and models in ECO1_SRC, whose

@@ -6,6 +6,9 @@
 # the rules of flow/views.mk. What differs from release 1.0 goes into the eco1
 # folder of VIEWS: an early and a late timing model for each mode and corner,
 # the GDS with its dates cleared, and the checksums.
+#
+# Outside the build since release 1.2, whose sources carry the fix: these
+# targets run at commit 54c8390, where the Makefile includes this file.
 
 PYTHON_EXE ?= python3
 

@@ -1,5 +1,7 @@
 include = ["signoff/pdma_eco1.limits.toml", "signoff/pdma_eco1_counterexamples.toml"]
 name = "pdma_eco1"
+# Release 1.1's sign-off. It runs at commit 54c8390, where make eco1-src
+# and the ECO's targets are in the build.
 # make eco1-src writes the patched copy of the RTL, bench and models, and
 # its design.json
 design = "build/eco1/src/design.json"

@@ -14,6 +14,11 @@ fix put in as an ECO.
 The frozen RTL, bench and flow scripts stay as they are, so ``make signoff``
 still rebuilds release 1.0. The ECO changes a copy.
 
+Release 1.2 is a new layout whose sources carry this fix, so the Makefile no
+longer includes ``flow/eco1.mk`` or ``flow/views_eco1.mk`` and CI no longer
+runs them. The patches, scripts and targets below run at commit 54c8390, the
+last commit of release 1.1.
+
 Patches
 -------
 
