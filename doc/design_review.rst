@@ -198,10 +198,10 @@ count.
        ``host_clk`` first starts it can present valid requests at its ports,
        before the clock-ok flags reset it.
      - high
-     - While the mux is stopped (``clk_rst_n`` low and neither rate enabled)
-       and outside test mode, the host hold is set asynchronously and the
-       clock-ok synchronizers are cleared, so the host domain is held until
-       its own reset has run.
+     - While ``clk_rst_n`` is low and outside test mode, the host hold is set
+       asynchronously and the clock-ok synchronizers are cleared, whatever
+       the gate enables hold, so the host domain is held until its own reset
+       has run.
      - ``+test=power_cycle``, the four-state reset check from the start
        ``stopped``, and ``gatesim`` from its random starts
    * - R19

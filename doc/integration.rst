@@ -100,25 +100,25 @@ section Reset behaviour. Each enters through its own synchronizer, except that
 ``clk_rst_n`` also acts at once on the host hold as described next.
 
 ``clk_rst_n`` is the power-up reset of the rate mux and of the host domain.
-While ``host_clk`` runs, it acts through the clock-ok flags at ``host_clk``
-edges, as the table below shows. Once both gates of the rate mux are closed
-with the pin still low, ``host_hold`` is set and the two clock-ok
-synchronizers are cleared without a clock. At power-up, when ``host_clk``
-may stay stopped for all of ``clk_rst_n``, every ready and valid output is
-therefore low from the pin's fall, and the first ``host_clk`` edge finds the
-clock reset requested. The clear waits while either gate is open, so in
-mid-traffic the outputs change only at ``host_clk`` edges.
+From the pin's fall, and for as long as it stays low, ``host_hold`` is set and
+the two clock-ok synchronizers are cleared without a clock, whatever the gates
+of the rate mux are doing. Every ready and valid output therefore falls with
+the pin, also at power-up when ``host_clk`` may stay stopped for all of
+``clk_rst_n``. In mid-traffic the outputs fall asynchronously to ``host_clk``,
+and a transfer in the cycle of the fall may be taken by one side only. A
+neighbor must not rely on a clean last transfer then, and it must reset with
+the block.
 
 ==========================================================  ==================================================
 step after ``clk_rst_n`` falls                              when
 ==========================================================  ==================================================
+``host_hold`` set, clock-ok synchronizers cleared, every    at the fall, without a clock, and held while the
+ready and valid output low                                  pin stays low
+``host_rst`` set, datapath cleared                          first ``host_clk`` edge after the fall
 each side's clock-ok flag falls                             2 to 3 cycles of its own clock
-clock-ok synchronizer on ``host_clk``, ``host_hold`` set    2 to 3 ``host_clk`` cycles later
-``host_rst`` set, datapath cleared                          one ``host_clk`` cycle after ``host_hold``
-both gates close, ``host_clk`` stops                        48 ``clk_g5`` or 24 ``clk_g4`` cycles after the
-                                                            pin fell, about 45 ns
-``host_hold`` held and clock-ok synchronizers cleared       from then on, without a clock, while the pin
-                                                            stays low
+both gates close, ``host_clk`` stops                        one cycle after a stop delay of 48 ``clk_g5`` or
+                                                            24 ``clk_g4`` cycles from each side's reset
+                                                            synchronizer
 ==========================================================  ==================================================
 
 ``clk_rst_n`` must stay low for 30 ns (16 ``clk_g4`` cycles) or more, and
@@ -127,7 +127,7 @@ both gates close, ``host_clk`` stops                        48 ``clk_g5`` or 24 
 ==========================================================  ==================================================
 step after ``clk_rst_n`` rises                              when
 ==========================================================  ==================================================
-each side's reset synchronizer releases                     2 to 3 cycles of its own clock
+each side's reset synchronizer releases                     1 to 2 cycles of its own clock
 gates stay closed for the stop delay                        48 ``clk_g5`` or 24 ``clk_g4`` cycles, 45 ns
 the side that ``rate_sel`` selects opens its gate           next cycle of that clock (a token pass first if
                                                             it is ``clk_g4``)

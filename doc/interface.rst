@@ -429,26 +429,27 @@ reset                   effect
 ``cfg_rst_n``           only the register port resets. An access in progress gets no
                         acknowledge. A write already passed to ``host_clk`` may
                         still take effect. Traffic is not affected.
-``clk_rst_n``           the ``host_clk`` domain enters reset first, then ``host_clk``
-                        stops after a full phase. After release it restarts on the
-                        clock that ``rate_sel`` selects, and the host domain leaves
-                        reset a few cycles later. If ``host_clk`` is already
-                        stopped when the pin falls (at power-up), every ready and
-                        valid output falls with the pin, without a clock.
+``clk_rst_n``           every ready and valid output falls with the pin, without a
+                        clock and asynchronously to ``host_clk``, and the
+                        ``host_clk`` domain enters reset at the next ``host_clk``
+                        edge. ``host_clk`` then stops after a full phase. After
+                        release it restarts on the clock that ``rate_sel``
+                        selects, and the host domain leaves reset a few cycles
+                        later. The same holds when ``host_clk`` stays stopped for
+                        all of ``clk_rst_n``, as it may at power-up.
 ======================  =============================================================
 
-Each reset is synchronized into its domain and acts at a clock edge. Ready and
-valid outputs fall two to three cycles after the reset pin falls, and rise
-again three to four cycles after it rises. ``clk_rst_n`` must stay low for
-at least 30 ns while ``clk_g5`` and ``clk_g4`` run, and ``host_clk`` stops about
-45 ns after it falls.
+``host_rst_n`` and ``cfg_rst_n`` are synchronized into their domains and act at
+a clock edge. Ready and valid outputs fall two to three cycles after
+``host_rst_n`` falls, and rise again three to four cycles after it rises. Under
+``clk_rst_n`` they fall with the pin, ``host_clk`` stops 47.5 to 51.8 ns after
+the fall, and the ready outputs rise 59.3 to 79.1 ns after the pin rises.
+``clk_rst_n`` must stay low for at least 30 ns while ``clk_g5`` and ``clk_g4``
+run.
 
-At power-up ``host_clk`` may stay stopped for all of ``clk_rst_n``. The ready
-and valid outputs are then low from the pin's fall, and they stay low at every
-``host_clk`` edge until the host reset has ended as for a ``clk_rst_n`` pulse. The first cycle after a reset
-ends behaves as any other: a beat offered then is accepted, and a register
-access started then completes normally. After a host reset the driver must
-program CONTROL and post blocks again.
+The first cycle after a reset ends behaves as any other: a beat offered then
+is accepted, and a register access started then completes normally. After a
+host reset the driver must program CONTROL and post blocks again.
 
 Rate switch
 -----------

@@ -659,15 +659,15 @@ covers the built tree. ``rate_sel`` is asynchronous and may change at any time,
 also under full traffic.
 
 ``clk_rst_n`` reaches each side through its own synchronizer. The side drops
-its clock-ok flag at once, which puts the host domain in reset, and closes its
-gate 48 cycles of ``clk_g5`` or 24 cycles of ``clk_g4`` later, 45 ns on either
-side. That is long enough for a rate switch in progress to finish and for the
-host domain to enter reset on the new clock, and the two delays are equal so
-that both sides stop and restart together. The token is cleared at the stop,
-which is safe only while both sides are stopped at once, so ``clk_rst_n`` must
-stay low for 16 ``clk_g4`` cycles (30 ns) or more. After release the mux starts
-on the clock that ``rate_sel`` selects, and the clock-ok flag rises once that
-gate has run for 8 cycles (R8).
+its clock-ok flag at once, which keeps the host domain in reset until the clock
+has run again, and closes its gate 48 cycles of ``clk_g5`` or 24 cycles of
+``clk_g4`` later, 45 ns on either side. That is long enough for a rate switch
+in progress to finish and for the host domain to enter reset on the new clock,
+and the two delays are equal so that both sides stop and restart together. The
+token is cleared at the stop, which is safe only while both sides are stopped
+at once, so ``clk_rst_n`` must stay low for 16 ``clk_g4`` cycles (30 ns) or
+more. After release the mux starts on the clock that ``rate_sel`` selects, and
+the clock-ok flag rises once that gate has run for 8 cycles (R8).
 
 Test muxes and forwarded clocks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -869,8 +869,8 @@ register request                   ``host_clk``                 request toggle t
 register answer (``host_clk``)     ``cfg_clk``                  acknowledge toggle through a synchronizer, with
                                                                 read data held
 each reset pin                     its domain                   two-flop synchronizer
-``clk_rst_n`` with both mux gate   ``host_hold``, clock-ok      asynchronous set and clear, only while
-enables low                        synchronizers                ``host_clk`` is stopped
+``clk_rst_n``                      ``host_hold``, clock-ok      asynchronous set and clear while the pin
+                                   synchronizers                is low
 host reset, cfg reset              the other domain             reset bridge with two-flop synchronizers both
                                                                 ways
 =================================  ===========================  ================================================
@@ -888,25 +888,26 @@ which holds every ready and valid at the ports low, and ``host_rst`` follows a
 cycle later and clears the datapath. On release ``host_rst`` falls first and
 ``host_hold`` a cycle later. No port therefore accepts a transfer while the
 logic behind it is in reset. The two synchronizer stages and the hold register
-give the 2 to 3 cycles from a pin's fall to the outputs' fall, and the 3 to 4
-cycles from its rise to theirs, that the interface specification states in
-section Reset behaviour. In ``test_mode`` the synchronizers are bypassed so
-that scan controls the resets.
+give the 2 to 3 cycles from the fall of ``host_rst_n`` to the outputs' fall,
+and the 3 to 4 cycles from its rise to theirs, that the interface
+specification states in section Reset behaviour. In ``test_mode`` the
+synchronizers are bypassed so that scan controls the resets.
 
 Power-up needs one exception. The mux can stay stopped for all of
-``clk_rst_n``, for instance when its gates power up closed, and the host domain
-then gets no reset until ``host_clk`` starts. Before the clock-ok flags reached
-it, it could present valid requests for up to two cycles from its power-up
-state. While ``clk_rst_n`` is low and neither gate of the mux is enabled,
-``host_hold`` is therefore set and the two clock-ok synchronizers are cleared
-without a clock, on kit flip-flops with an asynchronous set and reset
-(DFFASRHQNx1). The first ``host_clk`` edge then finds the clock reset requested
-and ``host_hold`` high, and ``host_rst`` follows a cycle later. While a gate is
-enabled the clear waits, so that in mid-traffic the host domain still enters
-reset at a clock edge as above, and ``test_mode`` holds the clear off. Once the
-clear ends, every flip-flop it acts on already has a D equal to its state, so
-its removal time cannot change the next state. These three flip-flops are not
-scanned.
+``clk_rst_n``, for instance when its gates power up closed or when a gate
+enable powers up set with its clock stopped, and the host domain then gets no
+reset until ``host_clk`` starts. Before the clock-ok flags reached it, it could
+present valid requests for up to two cycles from its power-up state. While
+``clk_rst_n`` is low, ``host_hold`` is therefore set and the two clock-ok
+synchronizers are cleared without a clock, on kit flip-flops with an
+asynchronous set and reset (DFFASRHQNx1), whatever the gate enables hold. Every
+ready and valid output falls with the pin, also while ``host_clk`` runs. The
+first ``host_clk`` edge after the fall finds the clock reset requested with
+``host_hold`` high, and sets ``host_rst``. ``test_mode`` holds the clear off.
+When the pin rises, the clock reset request is 1 and ``host_rst`` is set or
+``host_clk`` has not run, so every flip-flop the clear acts on already has a D
+equal to its state and its removal time cannot change the next state. These
+three flip-flops are not scanned.
 
 The ``cfg_clk`` to ``host_clk`` crossing is a toggle handshake with held data.
 Each side's reset reaches the other through a reset bridge. A side that is
@@ -933,13 +934,11 @@ equal (R9).
        end stays in reset until the host end is clear. An access in progress
        is lost without an acknowledge, and traffic goes on.
    * - ``clk_rst_n``
-     - The host domain enters reset, then ``host_clk`` stops about 45 ns after
-       the pin fell. After release it starts on the clock that ``rate_sel``
-       selects and the host domain leaves reset a few cycles later. The
-       register port answers as under ``host_rst_n`` meanwhile. If
-       ``host_clk`` is already stopped when the pin falls, as it can be at
-       power-up, the host domain is held in reset from the pin without a
-       clock.
+     - The host domain is held from the pin's fall without a clock and enters
+       reset at the next ``host_clk`` edge, and ``host_clk`` stops once the
+       stop delay has run. After release it starts on the clock that
+       ``rate_sel`` selects and the host domain leaves reset a few cycles
+       later. The register port answers as under ``host_rst_n`` meanwhile.
 
 The SRAMs keep their contents through a reset, and no memory word is trusted
 until it has been written since. Ring words are read only between head and
