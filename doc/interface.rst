@@ -33,6 +33,9 @@ port                dir    width  meaning
 ``host_clk_south``  out    1      forwarded ``host_clk`` for the packet buffer
 ==================  =====  =====  ===============================================
 
+The clock that ``rate_sel`` does not select may stop, except during a switch
+and from the fall of ``clk_rst_n`` until ``host_clk`` runs again.
+
 Receive packets from the packet buffer (south edge, ``rx_``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -51,7 +54,8 @@ port            dir    width  meaning
 ==============  =====  =====  ======================================================
 
 The packet buffer always gives a length that agrees with the beats and
-``rx_empty``. A packet is ``ceil(length / 64)`` beats.
+``rx_empty``. A packet is ``ceil(length / 64)`` beats, and one beat for
+length 0.
 
 Write requests to the PCIe controller (north edge, ``wr_``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -167,7 +171,8 @@ port            dir    width  meaning
 ``tx_bytes``    out    7      valid bytes in this beat, 1 to 64 (0 on an abort beat)
 ``tx_last``     out    1      the packet is complete with this beat
 ``tx_abort``    out    1      with ``tx_last``: drop the packet
-``tx_credit``   in     1      one-cycle pulse returning one packet slot
+``tx_credit``   in     1      one-cycle pulse returning one packet slot. High
+                              in consecutive cycles, it returns one slot for each.
 ==============  =====  =====  ======================================================
 
 Clock forwarding
@@ -192,8 +197,9 @@ port             dir    width  meaning
 
 The requester starts one access at a time and waits for ``cfg_ack`` before the
 next ``cfg_req``. A ``cfg_req`` while an access is in progress is ignored and
-gets no acknowledge. An access to a host-side register normally takes about
-ten ``cfg_clk`` cycles, since it crosses to ``host_clk`` and back.
+gets no acknowledge. A ``cfg_req`` in the cycle of ``cfg_ack`` starts the next
+access. An access to a host-side register normally takes about ten ``cfg_clk``
+cycles, since it crosses to ``host_clk`` and back.
 
 Stream rules
 ------------
@@ -225,8 +231,12 @@ index  name                domain  access  contents
 5      RX_DROPS_BUFFER     host    RO      packets dropped for want of a buffer,
                                            or while receive is disabled
 6      TX_DOORBELLS_DONE   host    RO      transmit doorbells consumed
-7      TX_PACKETS          host    RO      packets completed without error
-8      TX_ABORTS           host    RO      packets ended with an abort
+7      TX_PACKETS          host    RO      packets completed without error,
+                                           counted when the last beat is queued
+                                           for ``tx``, at most two packets before
+                                           ``tx`` accepts them
+8      TX_ABORTS           host    RO      packets ended with an abort, counted
+                                           as TX_PACKETS
 9      TX_CREDITS          host    RO      packet slots held (0 to 255)
 10     ID                  host    RO      bits 7:0 number of allocation engines,
                                            bits 15:8 version (1)
@@ -238,7 +248,9 @@ Counters are 32 bits and wrap. CONTROL fields:
 bits   field               values
 =====  ==================  ================================================================
 0      rx_enable           1 accepts receive packets; 0 drops them
-1      tx_enable           1 lets the fetcher issue reads; 0 holds doorbells queued
+1      tx_enable           1 lets the fetcher issue reads; 0 holds doorbells queued,
+                           and reads already queued for ``rd``, at most two, still
+                           leave
 3:2    buffer_size         receive buffer size: 0 256 B, 1 512 B, 2 1 KB, 3 2 KB
 5:4    max_payload         write request size: 0 128 B, 1 256 B, 2 or 3 512 B
 8:6    max_read            read request size: 0 128 B, 1 256 B, 2 512 B, 3 1 KB,
@@ -251,7 +263,7 @@ blocks. STATUS bits, each set by the event and cleared by writing 1:
 ===  ==================================================================
 bit  event
 ===  ==================================================================
-0    a completion with an error status
+0    a completion with an error status for a read outstanding
 1    a completion whose tag has no read outstanding (it is dropped)
 2    a transmit doorbell dropped because 16 were outstanding
 3    a block post dropped because the ring already held 16 blocks
@@ -290,7 +302,8 @@ A packet is dropped, and nothing of it is written, when
 * ``rx_enable`` is 0, or its queue cannot supply both its own buffer and the
   next one (RX_DROPS_BUFFER).
 
-A dropped packet's beats are still accepted at full rate. ``rx_ready`` never
+A packet that meets both conditions counts under RX_DROPS_LENGTH only. A
+dropped packet's beats are still accepted at full rate. ``rx_ready`` never
 falls because one queue lacks buffers, only while the write lane or the
 allocator's table port is busy.
 
@@ -368,11 +381,13 @@ Transmit operation
 Doorbells and descriptors
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A transmit doorbell names a batch of 1 to 16 descriptors of 16 bytes each, which
-the fetcher reads from host memory. The doorbell queue holds 16 doorbells. A
-doorbell is consumed, and TX_DOORBELLS_DONE counts up, when its batch read is
-issued. The driver keeps at most 16 doorbells posted and not consumed. One more
-is dropped at once with STATUS bit 2, so ``db_ready`` never waits for a read.
+A transmit doorbell names a batch of 1 to 16 descriptors of 16 bytes each,
+which the fetcher reads from host memory. The doorbell queue holds 16
+doorbells. A doorbell is consumed, and TX_DOORBELLS_DONE counts up, when the
+last part of its batch read is queued for ``rd``, which can be before ``rd``
+accepts it. The driver keeps at most 16 doorbells posted and not consumed. One
+more is dropped at once with STATUS bit 2, so ``db_ready`` never waits for a
+read.
 
 ======  ================================================================
 bits    descriptor field
@@ -410,8 +425,9 @@ An error completion ends its request whatever its final bit says. When a
 descriptor read ends with an error, the descriptors it would have returned are
 skipped, with STATUS bit 0 and no sequence number used. ``tx_offset`` of an
 abort beat carries no meaning. A completion whose tag has no read outstanding
-is accepted and dropped, with STATUS bit 1. ``cpl_ready`` falls only while the descriptor staging buffer is
-full or ``tx`` is not ready.
+is accepted and dropped, with STATUS bit 1. A tag is outstanding from when
+``rd`` accepts its read until its final completion. ``cpl_ready`` falls only
+while the descriptor staging buffer is full or ``tx`` is not ready.
 
 Reset behaviour
 ---------------
@@ -424,8 +440,12 @@ reset                   effect
                         counters, tags, credits) clears a cycle later. Packets and
                         reads in progress are lost, and ``host_clk`` keeps running,
                         so the neighbors reset with the block. Register accesses
-                        during the reset complete at once: a read returns 0, and a
-                        write is dropped with PORT_STATUS bit 0.
+                        during the reset are acknowledged two ``cfg_clk`` cycles
+                        after the request. A read of a host register returns 0,
+                        and a write to one (index 0, 1 or 3 to 10) is dropped
+                        with PORT_STATUS bit 0. The driver must keep
+                        ``tx_enable`` at 0 until every read issued before the
+                        reset has completed or passed the PCIe completion timeout.
 ``cfg_rst_n``           only the register port resets. An access in progress gets no
                         acknowledge. A write already passed to ``host_clk`` may
                         still take effect. Traffic is not affected.
@@ -445,16 +465,21 @@ a clock edge. Ready and valid outputs fall two to three cycles after
 ``clk_rst_n`` they fall with the pin, ``host_clk`` stops 47.5 to 51.8 ns after
 the fall, and the ready outputs rise 59.3 to 79.1 ns after the pin rises.
 ``clk_rst_n`` must stay low for at least 30 ns while ``clk_g5`` and ``clk_g4``
-run.
+run. ``host_rst_n`` and ``cfg_rst_n`` must stay low for at least three cycles
+of their clock.
 
 The first cycle after a reset ends behaves as any other: a beat offered then
-is accepted, and a register access started then completes normally. After a
-host reset the driver must program CONTROL and post blocks again.
+is accepted, and a register access started then completes normally. The
+register port takes a ``cfg_req`` from the fourth ``cfg_clk`` edge after
+``cfg_rst_n`` rises. After a host reset the driver must program CONTROL and
+post blocks again.
 
 Rate switch
 -----------
 
-``rate_sel`` may change at any time, also under full traffic. ``host_clk`` stops
-on the old clock after a full phase and starts on the new one, so no high or low
-phase is shorter than half a ``clk_g5`` period (470.6 ps). No state is lost, and
-no packet is lost, repeated or reordered.
+``rate_sel`` may change at any time, also under full traffic. ``host_clk``
+stops on the old clock after a full phase and starts on the new one, so no high
+or low phase is shorter than half a ``clk_g5`` period (470.6 ps). This bound
+holds from the first stop of ``host_clk`` under ``clk_rst_n`` after power-up,
+which clears the gate enables and the token from their power-up state. No state
+is lost, and no packet is lost, repeated or reordered.

@@ -403,10 +403,11 @@ Doorbell queue
 A transmit doorbell names a batch of 1 to 16 descriptors at a 64-byte aligned
 host address. The fetcher queues doorbells in 16 entries of flip-flops (batch
 address 58 bits, count 5 bits). A doorbell is consumed when the last part of
-its batch read is issued, and TX_DOORBELLS_DONE counts it. The driver keeps at
-most 16 doorbells posted and not consumed, and reads TX_DOORBELLS_DONE to learn
-how many more it may send. A 17th is dropped at once with STATUS bit 2, and
-``db_ready`` does not fall for it (R15).
+its batch read is queued for ``rd``, which can be before ``rd`` accepts it, and
+TX_DOORBELLS_DONE counts it. The driver keeps at most 16 doorbells posted and
+not consumed, and reads TX_DOORBELLS_DONE to learn how many more it may send. A
+17th is dropped at once with STATUS bit 2, and ``db_ready`` does not fall for
+it (R15).
 
 The limit is there to avoid a deadlock on the link. Doorbells are posted
 writes, and completions may not pass posted writes. If ``db_ready`` waited for
@@ -415,7 +416,7 @@ free tag, and the tag for a completion that sits on the link behind the stalled
 doorbells.
 
 A doorbell accepted at ``db`` in cycle 0 gives its batch read on ``rd_valid``
-in cycle 5 when nothing waits ahead of it. With ``tx_enable`` at 0 the request
+in cycle 7 when nothing waits ahead of it. With ``tx_enable`` at 0 the request
 arbiter issues no reads, so doorbells stay queued. Descriptors already in the
 store can still take sequence numbers and credits, and their packet reads then
 wait at the arbiter.
@@ -489,7 +490,7 @@ The completion parser has three stages that stall together: the input
 register, the tag table read and the route stage. On the first beat of a
 completion the tag goes from the pins straight into the tag table's read
 address register, as the queue number does on the receive side. A completion
-beat accepted in cycle 0 leaves on ``tx`` in cycle 3. Each packet beat leaves
+beat accepted in cycle 0 leaves on ``tx`` in cycle 4. Each packet beat leaves
 with its sequence number, its byte offset in the packet and its byte count.
 ``tx_last`` is set on the beat that ends the last outstanding part once the
 all-issued flag is set. A packet read in three parts is complete only when all
@@ -927,7 +928,7 @@ equal (R9).
        table and counter flags, tags, slots, doorbell queue, credits, counters
        and registers. ``host_clk`` keeps running, so both neighbors can reset
        with the block. The register port stays up and answers host-register
-       accesses at once, a read with 0 and a write by dropping it with
+       accesses itself, a read with 0 and a write by dropping it with
        PORT_STATUS bit 0.
    * - ``cfg_rst_n``
      - The register port and both ends of the handshake reset, and the cfg
