@@ -69,6 +69,57 @@ doorbell every two cycles. An append waits while binding reads its macro. The
 engines see an append a cycle after it is written, so that the engine holding
 the queue can take the block into its read-ahead.
 
+An append written in cycle w counts for every packet whose first beat is
+accepted in cycle w or later. A packet of the same queue accepted a cycle
+earlier reads the ring memory in cycle w, so the append waits a cycle and that
+packet misses it. With nothing ahead, a post is written 3 cycles after its
+doorbell is accepted, and a return 7 cycles after its free, which first passes
+the counter pipeline of the reclaim unit. The longest waits come from what can
+stand ahead in the append stage. A post can wait in the doorbell skid register
+behind one post in the doorbell output register and one in the post input
+register, and since posts and returns take turns, a return can go before each
+of the three. A return can wait behind the returns of four earlier frees (one
+in the doorbell output register, one in the reclaim input register and two in
+the counter pipeline or queued for the stage), and a post can go between each
+two of them and before its own. Every append holds the stage for two cycles,
+its load and its write, and the append already in the stage needs one more.
+
+=================================  ====  ======  ===========
+ahead of the waiting append        post  return  cycles each
+=================================  ====  ======  ===========
+the append in the stage            1     1       1
+returns                            3     4       2
+posts                              2     4       2
+the waiting append itself          1     1       2
+longest wait from the doorbell     13    19
+=================================  ====  ======  ===========
+
+Each held cycle, in which binding reads the memory of the append in the stage,
+adds one. Nothing else holds an append, since a refill read waits for appends.
+Without held cycles the registers ahead cannot all be full when a doorbell
+arrives, and the longest waits are 11 and 16 cycles. ``db_ready`` is low while
+the skid register holds a doorbell, at most 6 cycles in a row that are not
+held, or 3 without binding. The order windows of the interface specification,
+section Freeing and returning blocks, follow from the table. A post needs 3
+cycles to its write and is written at least 2 cycles before a return that it
+passes, so it can pass the return of a free accepted up to 19 - 5 = 14 cycles
+before it. A return needs 7 cycles, so it can pass a post whose doorbell came
+up to 13 - 9 = 4 cycles before its free. Held cycles up to the passed append
+add to both.
+
+Held cycles have no bound. Binding reads memory q mod 4 in the cycle after a
+packet of queue q starts, and again in the next cycle when the queue misses the
+engines and its ring holds two blocks or more. Starts are two cycles apart at
+the closest, so misses back to back on one memory take it in every cycle.
+One-beat packets rotating over nine to eleven queues of one memory keep this up
+with eight engines, because each queue is still in the write-back buffer when
+its turn comes and the table port needs one cycle per packet. With twelve or
+more queues in turn, the write-back buffer fills and spaces the starts.
+Accepted packets hold a memory until their rings are down to one block, and
+dropped ones (``rx_enable`` 0, or length 0) for as long as they come. Every
+post and return behind an append for that memory waits with it, and so do the
+doorbells behind them.
+
 A block is cut into 2 to 16 buffers of ``buffer_size``, which is 256 B to 2 KB.
 Each buffer starts with a 64-byte header line, and the packet follows at
 offset 64. Packet beats then land on 64-byte boundaries and need no shifting.
