@@ -5,6 +5,8 @@
 // requests of at most max_payload bytes from buffer + 64, beat for beat, and then as
 // the 16-byte link header at the buffer base. A dropped packet's beats are discarded
 // at one a cycle, also while the write lane is stalled, since they never reach it.
+// max_payload may be written at any time, so a packet keeps the request size of its
+// first beat to the end.
 module pdma_write_builder #(
   parameter int BEATS = 8,
   parameter int PACKETS = 4
@@ -79,6 +81,9 @@ module pdma_write_builder #(
   logic [2:0] request_beat;
   logic [2:0] request_last_beat;
   logic [12:0] payload_bytes;
+  logic [2:1] last_beat_kept;
+  logic [9:7] payload_kept;
+  logic [12:0] packet_payload;
   logic [12:0] request_bytes;
   logic request_end;
 
@@ -158,7 +163,7 @@ module pdma_write_builder #(
   assign beat_address = {head_buffer, 2'b00} | {53'd0, beat_offset};
   assign request_beat = started ? request_beat_kept : 3'd0;
 
-  // request size, from a static setting
+  // request size
   always_ff @(posedge clk) begin
     case (max_payload)
       2'd0: begin
@@ -176,8 +181,20 @@ module pdma_write_builder #(
     endcase
   end
 
-  assign request_bytes = (bytes_left < payload_bytes) ? bytes_left : payload_bytes;
-  assign request_end = head_last | (request_beat == request_last_beat);
+  // Only the bits in which the sizes differ are held for the later beats.
+  always_ff @(posedge clk) begin
+    if (~started) begin
+      payload_kept <= payload_bytes[9:7];
+      last_beat_kept <= request_last_beat[2:1];
+    end
+  end
+
+  assign packet_payload = started ? {3'd0, payload_kept, 7'd0} : payload_bytes;
+  assign request_bytes = (bytes_left < packet_payload) ? bytes_left : packet_payload;
+
+  // Every request size is two beats or more, so a packet's first beat ends a
+  // request only as its last beat.
+  assign request_end = head_last | (started & (request_beat_kept == {last_beat_kept, 1'b1}));
 
   // next lane beat
   assign lane_free = ~wr_valid | wr_ready;
