@@ -322,7 +322,9 @@ An accepted packet of length L to buffer B with next buffer N becomes these writ
 requests, in this order:
 
 1. data: payload bytes ``[k*P, min((k+1)*P, L))`` at address ``B + 64 + k*P``,
-   for k = 0, 1, ..., where P is ``max_payload``;
+   for k = 0, 1, ..., where P is ``max_payload`` as it stands when the
+   packet's first data request leaves, so a later write of ``max_payload``
+   acts from the next packet;
 2. link header: 16 bytes at address ``B``.
 
 ======  ==============================================================

@@ -318,7 +318,10 @@ Write requests and the link header
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The write builder sends the packet data first, at buffer + 64, in requests
-split at ``max_payload``. It then writes the 16-byte link header at the start
+split at ``max_payload``. The request size is registered from the register
+every cycle, and the builder keeps a copy of it from the packet's first beat,
+so a write of ``max_payload`` during a packet acts from the next one and every
+request's beats agree with the byte count in its header. It then writes the 16-byte link header at the start
 of the buffer as the packet's last request (R1). Posted writes stay in order on
 the link, so a driver that polls the header sees it only after the data has
 landed. Request headers travel on ``wr_header`` beside the first data beat of
