@@ -1,7 +1,9 @@
 // The batch reader copies the head doorbell and measures and plans its read in
 // the next two cycles. Once the descriptor store has eight words free, we
 // reserve the words of the batch and issue the read in parts. The doorbell
-// leaves the queue, and counts as consumed, when its last part is issued.
+// leaves the queue, and counts as consumed, when its last part is issued. The
+// read size is taken once, at the measure, and kept for the plan and the
+// splitter, since a batch may wait for store words between them.
 module pdma_tx_batch_reader (
   input  logic clk,
   input  logic rst,
@@ -33,6 +35,7 @@ module pdma_tx_batch_reader (
   logic [12:0] reach;
   logic [12:0] batch_room;
   logic [12:0] batch_reach;
+  logic [2:0] batch_size;
   logic [5:0] base_word;
   logic [12:0] first_bytes;
   logic [12:0] rest_bytes;
@@ -67,6 +70,7 @@ module pdma_tx_batch_reader (
     if (held) begin
       batch_room <= room;
       batch_reach <= reach;
+      batch_size <= max_read;
       reserve_words <= 4'((batch_count + 5'd1) >> 1);
     end
   end
@@ -75,7 +79,7 @@ module pdma_tx_batch_reader (
     .room(batch_room),
     .reach(batch_reach),
     .length(batch_length),
-    .max_read(max_read),
+    .max_read(batch_size),
     .first_bytes(first_bytes),
     .rest_bytes(rest_bytes),
     .parts_minus_one()
@@ -109,9 +113,9 @@ module pdma_tx_batch_reader (
   pdma_tx_read_splitter u_splitter (
     .clk(clk),
     .rst(rst),
-    .max_read(max_read),
     .load_ready(),
     .load(start),
+    .load_size(batch_size),
     .load_addr({batch_addr, 6'd0}),
     .load_first_bytes(first_bytes),
     .load_rest_bytes(rest_bytes),

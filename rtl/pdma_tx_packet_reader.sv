@@ -3,6 +3,8 @@
 // then into a plan stage that sizes the first read part. A planned descriptor
 // starts a packet when a credit and the slot of its sequence number are free and
 // the splitter is idle, and the splitter then issues the packet read in parts.
+// The read size is taken once, when the check stage measures the descriptor,
+// and travels with it to the plan stage and the splitter.
 module pdma_tx_packet_reader (
   input  logic clk,
   input  logic rst,
@@ -41,6 +43,7 @@ module pdma_tx_packet_reader (
   logic checked_bad;
   logic [12:0] checked_room;
   logic [12:0] checked_reach;
+  logic [2:0] checked_size;
   logic [12:0] next_room;
   logic [12:0] next_reach;
   logic checked_free;
@@ -53,6 +56,7 @@ module pdma_tx_packet_reader (
 
   logic planned;
   logic [63:0] planned_addr;
+  logic [2:0] planned_size;
   logic [12:0] planned_first_bytes;
   logic [12:0] planned_rest_bytes;
   logic [5:0] planned_parts_minus_one;
@@ -105,6 +109,7 @@ module pdma_tx_packet_reader (
       checked_bad <= next_length == 13'd0 || next_length > 13'd4096;
       checked_room <= next_room;
       checked_reach <= next_reach;
+      checked_size <= max_read;
     end
   end
 
@@ -113,7 +118,7 @@ module pdma_tx_packet_reader (
     .room(checked_room),
     .reach(checked_reach),
     .length(checked_length),
-    .max_read(max_read),
+    .max_read(checked_size),
     .first_bytes(plan_first_bytes),
     .rest_bytes(plan_rest_bytes),
     .parts_minus_one(plan_parts_minus_one)
@@ -132,6 +137,7 @@ module pdma_tx_packet_reader (
   always_ff @(posedge clk) begin
     if (move) begin
       planned_addr <= checked_addr;
+      planned_size <= checked_size;
       planned_first_bytes <= plan_first_bytes;
       planned_rest_bytes <= plan_rest_bytes;
       planned_parts_minus_one <= plan_parts_minus_one;
@@ -176,9 +182,9 @@ module pdma_tx_packet_reader (
   pdma_tx_read_splitter u_splitter (
     .clk(clk),
     .rst(rst),
-    .max_read(max_read),
     .load_ready(),
     .load(start),
+    .load_size(planned_size),
     .load_addr(planned_addr),
     .load_first_bytes(planned_first_bytes),
     .load_rest_bytes(planned_rest_bytes),

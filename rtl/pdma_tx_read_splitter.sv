@@ -1,14 +1,16 @@
-// The splitter issues a read in parts of at most max_read, one part a cycle. The
-// first part comes sized from the split plan, and every later part starts on a
+// The splitter issues a read in parts of at most its read size, one part a
+// cycle. The size code comes with the read from the measure stage, so a
+// max_read write never changes the split of a read already measured. The first
+// part comes sized from the split plan, and every later part starts on a
 // boundary and is the smaller of the rest and the read size. A read of 4 KB or
 // less crosses at most one page, and we keep the page number and its successor
 // to avoid a carry across the whole address.
 module pdma_tx_read_splitter (
   input  logic clk,
   input  logic rst,
-  input  logic [2:0] max_read,
   output logic load_ready,
   input  logic load,
+  input  logic [2:0] load_size,
   input  logic [63:0] load_addr,
   input  logic [12:0] load_first_bytes,
   input  logic [12:0] load_rest_bytes,
@@ -25,6 +27,7 @@ module pdma_tx_read_splitter (
   logic [51:0] page;
   logic [51:0] next_page;
   logic [12:0] rest;
+  logic [2:0] size_code;
   logic [12:0] read_size;
   logic [12:0] low_sum;
   logic rest_over;
@@ -33,7 +36,7 @@ module pdma_tx_read_splitter (
   logic [51:0] page_carry;
 
   always_comb begin
-    case (max_read)
+    case (size_code)
       3'd0: read_size = 13'd128;
       3'd1: read_size = 13'd256;
       3'd2: read_size = 13'd512;
@@ -80,6 +83,7 @@ module pdma_tx_read_splitter (
   always_ff @(posedge clk) begin
     if (load & load_ready) begin
       low <= load_addr[11:0];
+      size_code <= load_size;
       crossed <= 1'b0;
       page <= load_page;
       part_bytes <= load_first_bytes;
