@@ -419,7 +419,9 @@ Reads
 
 Every read, of a batch or of a packet, is split at each address that is a
 multiple of ``max_read``, so no request crosses a 4 KB boundary or exceeds the
-read size. Each part takes one of 128 tags until its final completion. Packets
+read size. A read is split at the ``max_read`` in force when its descriptor or
+batch is taken up, which can be well before its first part is issued, so a
+write of ``max_read`` acts from the next read. Each part takes one of 128 tags until its final completion. Packets
 take sequence numbers in descriptor order, and a packet is started only with a
 packet slot (a credit from ``tx_credit``) and with fewer than 64 packets in
 flight. Batch reads go ahead of packet reads on the read lane when both are

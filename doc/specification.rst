@@ -508,7 +508,12 @@ Reads, tags and splitting
 
 A read, batch or packet, is split at each address that is a multiple of
 ``max_read`` (128 B to 4 KB). Since ``max_read`` is a power of two no larger
-than 4 KB, no part crosses a 4 KB boundary or exceeds the read size (R16). Each
+than 4 KB, no part crosses a 4 KB boundary or exceeds the read size (R16). The
+batch reader and the packet reader take the size code once, when they measure
+a read, and it travels with the read through the plan and the splitter. A
+write of ``max_read`` therefore acts from the next read measured, and the
+part count that the slot table keeps for ``tx_last`` always matches the
+parts issued. Each
 part takes one of 128 tags until its final completion. Free tags are
 flip-flops. The tag table (``fakeregfile_128x64``, written at issue and read at
 completion) records whether a part returns descriptors, with their store word,
