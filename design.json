@@ -99,15 +99,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +then=cx_no_bind_reads",
-      "+test=latency +then=cx_block_bypass",
+      "+test=latency +then=cx_block_bypass +then2=wr_payload_change",
       "+test=rate_switch +then=cx_one_engine",
       "+test=reset_host +then=cx_no_spacing_unchecked",
       "+test=reset_cfg +then=cx_no_read_ahead",
-      "+test=reset_clk",
+      "+test=reset_clk +then=power_up_enable_set",
       "+test=rx_drops +then=rx_burst",
       "+test=rx_chain +then=rx_refill",
       "+test=rx_rotate +then=rx_stale_read",
-      "+test=tx_cases +then=cx_no_spacing",
+      "+test=tx_cases +then=cx_no_spacing +then2=tx_read_size_change",
       "+test=random +seed=1 +then=cx_burst_drop_no_takeover",
       "+test=random +seed=2 +then=cx_no_queue_tags"
     ]

@@ -245,3 +245,19 @@ built = "build/views/pdma_pin_order.txt"
 [[rebuilt]]
 committed = "views/checksums.txt"
 built = "build/views/checksums.txt"
+
+# Each fix of release 1.2 taken out again
+[[fault]]
+name = "payload_size_live"
+patch = "tests/faults/payload_size_live.patch"
+fails = "bench:run/test=latency,then=cx_block_bypass,then2=wr_payload_change"
+
+[[fault]]
+name = "read_size_live"
+patch = "tests/faults/read_size_live.patch"
+fails = "bench:run/test=tx_cases,then=cx_no_spacing,then2=tx_read_size_change"
+
+[[fault]]
+name = "clear_waits_for_enables"
+patch = "tests/faults/clear_waits_for_enables.patch"
+fails = "bench:run/test=reset_clk,then=power_up_enable_set"

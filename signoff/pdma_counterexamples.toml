@@ -10,12 +10,12 @@ fails = "bench:run/test=workload,then=cx_no_bind_reads"
 [[fault]]
 name = "cx_block_bypass"
 patch = "tests/faults/cx_block_bypass.patch"
-fails = "bench:run/test=latency,then=cx_block_bypass"
+fails = "bench:run/test=latency,then=cx_block_bypass,then2=wr_payload_change"
 
 [[fault]]
 name = "cx_no_spacing"
 patch = "tests/faults/cx_no_spacing.patch"
-fails = "bench:run/test=tx_cases,then=cx_no_spacing"
+fails = "bench:run/test=tx_cases,then=cx_no_spacing,then2=tx_read_size_change"
 
 [[fault]]
 name = "cx_no_spacing_unchecked"
