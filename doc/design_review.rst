@@ -4,7 +4,7 @@ Foamflower-PDMA design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets, and the fixes below are now in the specification.
 R15 to R17 came from a second reading of the fixed plan, and each of their
-failing cases held against it. R18 to R47 are faults and cases found later, by the
+failing cases held against it. R18 to R51 are faults and cases found later, by the
 bench, the gate-level runs, the model of the allocator as built and the
 sign-off of the routed layout, each with the test or run that covers it.
 The cases were worked with the 16 engines of the plan. They hold in the
@@ -544,6 +544,55 @@ count.
      - sign-off ``routing`` on the ECO's database after the stage (run
        ``r20``, flow variant ``eco1``): no marker; the stage finds no net on
        release 1.0's database
+   * - R48
+     - A ``max_payload`` write while a packet is being written: the request
+       size register followed the setting every cycle, so a 128-byte
+       request whose header had left ran on to eight beats after a change
+       to 512 B, and a 512-byte one ended at beat 2 after a change to 128 B.
+     - high
+     - The write builder keeps the size of the packet's first beat for the
+       rest of the packet.
+     - ``+test=latency +then=cx_block_bypass +then2=wr_payload_change`` and
+       sign-off ``faults`` (``payload_size_live``)
+   * - R49
+     - A ``max_read`` write while a read is measured, planned or split: each
+       stage read the live size, so a packet planned as two parts left in
+       four, ``tx_last`` came with the 59-byte part 315 bytes into a
+       2,363-byte packet, and later parts ran past a packet's end or across
+       a 4 KB boundary. A batch plan could wrap the same way.
+     - high
+     - Both readers take the size code when they measure a read and carry
+       it through the plan and the splitter.
+     - ``+test=tx_cases +then=cx_no_spacing +then2=tx_read_size_change``
+       and sign-off ``faults`` (``read_size_live``)
+   * - R50
+     - Power-up with the rate clocks stopped and a gate enable flip-flop
+       powered up at 1: the clear of R18 waited for both enables to be low,
+       so the ready and valid outputs kept their power-up values through
+       ``clk_rst_n`` and for two ``host_clk`` edges after the clocks started.
+       An enable has no reset of its own and clears only on its own clock,
+       and nothing without a clock can tell a stopped gate from a running
+       one.
+     - high
+     - ``clk_rst_n`` sets the host hold and clears the clock-ok
+       synchronizers from the pin's fall whatever the enables hold. Under
+       ``clk_rst_n`` in mid-traffic the outputs therefore fall
+       asynchronously to ``host_clk``, and the integration notes tell
+       neighbors not to rely on the last transfer and to reset with the
+       block. The stop, the restart and ``host_rst_n`` are unchanged.
+     - ``+test=reset_clk +then=power_up_enable_set`` (a rate clock stopped
+       with its gate enabled, then the pin), sign-off ``faults``
+       (``clear_waits_for_enables``), ``make reset-xcheck``
+   * - R51
+     - ``make report-clock`` printed MISS for an insertion of 374 ps against
+       350 ps and passed, so ``make signoff`` could not fail on a missed
+       clock target; ``make report-duty`` did the same for a short phase.
+     - medium
+     - Both scripts exit with an error when a target they judge is missed.
+       The clock report writes its figures to a file and can judge a file
+       of figures alone.
+     - ``make report-clock-cases`` in CI (one file of met figures, four of
+       missed ones), and ``make report-clock`` on run ``r23``
 
 All twelve bench runs pass on the RTL with both changes after freeze, and the
 whole sign-off has run on the databases of runs ``final``, ``release``,

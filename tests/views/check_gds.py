@@ -87,7 +87,7 @@ def main():
     print(f"{view_path}: KLayout reads the same layout as from {flow_path}, {cells} cells")
 
     # Repeat
-    writer = os.path.join(os.path.dirname(__file__), "../../flow/scripts/views_gds_eco1.py")
+    writer = os.path.join(os.path.dirname(__file__), "../../flow/scripts/views_gds.py")
     with tempfile.TemporaryDirectory() as folder:
         again = os.path.join(folder, "pdma.gds")
         subprocess.run([sys.executable, writer, flow_path, again], check=True, stdout=subprocess.DEVNULL)

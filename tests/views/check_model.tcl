@@ -1,13 +1,13 @@
 # Reads a pdma timing model back into OpenSTA and holds its port figures to
 # the block's own. Usage: MODEL=lib FIGURES=tsv WORK=folder sta -no_init -exit check_model.tcl
 # With MODEL_EARLY=lib as well, MODEL is read for the late analysis and
-# MODEL_EARLY for the early one, as a parent reads the models of release 1.1.
+# MODEL_EARLY for the early one, as a parent reads the early and late models.
 
 # Every setup and hold requirement and every latest clock-to-output must agree
 # within 0.5 ps, and no port may have a figure on one side only. The earliest
 # clock-to-output must agree too when an early model is given. A single model
 # gives one clock-to-output table for both analyses, so without one the
-# earliest figures are only reported, as for release 1.0. Forwarded clock
+# earliest figures are only reported. Forwarded clock
 # insertion is compared wherever the block's figures hold it.
 set tolerance_ps 0.5
 
@@ -99,7 +99,7 @@ foreach name $clocks {
 }
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] ../../flow/scripts/port_figures.tcl]
-source [file join [file dirname [info script]] ../../flow/scripts/views_figures_eco1.tcl]
+source [file join [file dirname [info script]] ../../flow/scripts/views_figures.tcl]
 
 # Block figures
 proc read_figures {file} {

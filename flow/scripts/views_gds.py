@@ -1,6 +1,6 @@
 """Copy a GDS stream with the dates of its BGNLIB and BGNSTR records cleared.
 
-Usage: views_gds_eco1.py FLOW_GDS VIEW_GDS
+Usage: views_gds.py FLOW_GDS VIEW_GDS
 
 Every other byte is copied unchanged, so the sum of the copy repeats for as
 long as the layout does. The cleared dates are all zero, as KLayout writes

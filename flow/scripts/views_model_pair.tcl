@@ -5,13 +5,13 @@ set views $::env(VIEWS_DIR)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set name pdma_${mode}_$corner
-set release $views/eco1/lib
-file mkdir $release
+set models $views/lib
+file mkdir $models
 
-# Late model and port figures as in release 1.0
+# Late model and port figures
 # views_model.tcl reads the extraction from VIEWS_DIR and writes its model
 # there, so it runs on a work folder of its own that links the extraction.
-set work [file normalize $views/eco1/work/$name]
+set work [file normalize $views/work/$name]
 file delete -force $work
 file mkdir $work/spef
 file link -symbolic $work/spef/pdma_$corner.spef [file normalize $views/spef/pdma_$corner.spef]
@@ -20,7 +20,7 @@ set ::env(VIEWS_DIR) $work
 source flow/scripts/views_model.tcl
 set views $own_views
 set ::env(VIEWS_DIR) $views
-source flow/scripts/views_figures_eco1.tcl
+source flow/scripts/views_figures.tcl
 
 set channel [open $work/lib/$name.lib]
 gets $channel
@@ -213,15 +213,15 @@ foreach kind {late early} {
     lassign $range first last
     set text [string replace $text [expr {$last - 5}] $last "$arcs    \}\n"]
   }
-  set channel [open $release/${name}_$kind.lib w]
-  puts $channel "/* pdma $mode mode at $corner, $kind arcs, written by flow/scripts/views_model_eco1.tcl (write_timing_model) from $::env(VIEW_SOURCE) */"
+  set channel [open $models/${name}_$kind.lib w]
+  puts $channel "/* pdma $mode mode at $corner, $kind arcs, written by flow/scripts/views_model_pair.tcl (write_timing_model) from $::env(VIEW_SOURCE) */"
   puts -nonewline $channel $text
   close $channel
 }
 
 # Port figures with the forwarded clocks' insertion
-file copy -force $work/lib/$name.ports.tsv $release/$name.ports.tsv
-set channel [open $release/$name.ports.tsv a]
+file copy -force $work/lib/$name.ports.tsv $models/$name.ports.tsv
+set channel [open $models/$name.ports.tsv a]
 foreach row $insertion {
   puts $channel [join $row \t]
   puts "Forwarded clock: [join $row { }]"
