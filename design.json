@@ -101,9 +101,9 @@
       "+test=workload +then=cx_no_bind_reads",
       "+test=latency +then=cx_block_bypass +then2=wr_payload_change",
       "+test=rate_switch +then=cx_one_engine",
-      "+test=reset_host +then=cx_no_spacing_unchecked",
+      "+test=reset_host +then=cx_no_spacing_unchecked +then2=power_up_enable_set",
       "+test=reset_cfg +then=cx_no_read_ahead",
-      "+test=reset_clk +then=power_up_enable_set",
+      "+test=reset_clk",
       "+test=rx_drops +then=rx_burst",
       "+test=rx_chain +then=rx_refill",
       "+test=rx_rotate +then=rx_stale_read",

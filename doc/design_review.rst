@@ -580,7 +580,8 @@ count.
        asynchronously to ``host_clk``, and the integration notes tell
        neighbors not to rely on the last transfer and to reset with the
        block. The stop, the restart and ``host_rst_n`` are unchanged.
-     - ``+test=reset_clk +then=power_up_enable_set`` (a rate clock stopped
+     - ``+test=reset_host +then=cx_no_spacing_unchecked
+       +then2=power_up_enable_set`` (a rate clock stopped
        with its gate enabled, then the pin), sign-off ``faults``
        (``clear_waits_for_enables``), ``make reset-xcheck``
    * - R51

@@ -260,4 +260,4 @@ fails = "bench:run/test=tx_cases,then=cx_no_spacing,then2=tx_read_size_change"
 [[fault]]
 name = "clear_waits_for_enables"
 patch = "tests/faults/clear_waits_for_enables.patch"
-fails = "bench:run/test=reset_clk,then=power_up_enable_set"
+fails = "bench:run/test=reset_host,then=cx_no_spacing_unchecked,then2=power_up_enable_set"

@@ -20,7 +20,7 @@ fails = "bench:run/test=tx_cases,then=cx_no_spacing,then2=tx_read_size_change"
 [[fault]]
 name = "cx_no_spacing_unchecked"
 patch = "tests/faults/cx_no_spacing_unchecked.patch"
-fails = "bench:run/test=reset_host,then=cx_no_spacing_unchecked"
+fails = "bench:run/test=reset_host,then=cx_no_spacing_unchecked,then2=power_up_enable_set"
 
 [[fault]]
 name = "cx_one_engine"

@@ -220,16 +220,28 @@ module pdma_tb;
   end
 
   // Outputs leave from registers, so none may move between host_clk edges.
-  function automatic logic [1535:0] host_outputs();
-    return {rx_ready, db_ready, cpl_ready, wr_valid, wr_sop, wr_eop, wr_empty, wr_header, wr_data,
-            rd_valid, rd_header, tx_valid, tx_seq, tx_offset, tx_bytes, tx_last, tx_abort, tx_data[255:0] ^ tx_data[511:256]};
+  // The one exception is clk_rst_n, which sets the host hold without a clock,
+  // so the ready and valid outputs may fall between edges while it is low.
+  function automatic logic [1535:0] host_data_outputs();
+    return {wr_sop, wr_eop, wr_empty, wr_header, wr_data,
+            rd_header, tx_seq, tx_offset, tx_bytes, tx_last, tx_abort, tx_data[255:0] ^ tx_data[511:256]};
+  endfunction
+
+  function automatic logic [5:0] host_handshakes();
+    return {rx_ready, db_ready, cpl_ready, wr_valid, rd_valid, tx_valid};
   endfunction
 
   always @(negedge host_clk_north) begin
-    logic [1535:0] earlier;
-    earlier = host_outputs();
+    logic [1535:0] data_earlier;
+    logic [5:0] handshakes_earlier;
+    logic handshakes_moved;
+    data_earlier = host_data_outputs();
+    handshakes_earlier = host_handshakes();
     #0.15;
-    if (checking && host_outputs() != earlier)
+    handshakes_moved = host_handshakes() != handshakes_earlier;
+    if (handshakes_moved && !clk_rst_n && (host_handshakes() & ~handshakes_earlier) == '0)
+      handshakes_moved = 0;
+    if (checking && (host_data_outputs() != data_earlier || handshakes_moved))
       fail("a host_clk output changed between clock edges after an input changed (path from an input to an output)");
   end
 
