@@ -45,12 +45,12 @@ export CLOCK_GATE_MIN_REGISTERS = 4
 
 # Floorplan
 # The outline comes from the synthesized cell and SRAM area of the RTL with
-# the power-up and ring read fixes and name-keeping synthesis (14,619.5 um2,
-# plain flip-flops) at the specification's 53% starting utilization, as a 4:1
-# strip on the row and site grid: a core of 332.802 x 82.89 um (307 rows,
-# 6,163 sites) at 52.995%, inside a 2.16 um margin.
-export DIE_AREA = 0 0 337.122 87.21
-export CORE_AREA = 2.16 2.16 334.962 85.05
+# name-keeping synthesis (14,625.6 um2, plain flip-flops) at the
+# specification's 53% starting utilization, as a 4:1 strip on the row and
+# site grid: a core of 332.964 x 82.89 um (307 rows, 6,166 sites) at 52.993%,
+# inside a 2.16 um margin.
+export DIE_AREA = 0 0 337.284 87.21
+export CORE_AREA = 2.16 2.16 335.124 85.05
 export MACRO_PLACEMENT_TCL = $(SCRIPTS_HOME)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
