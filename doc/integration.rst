@@ -1,7 +1,7 @@
 Foamflower-PDMA integration notes
 =================================
 
-``pdma`` is a flat ASAP7 block of 337.122 by 87.21 um that sits between the
+``pdma`` is a flat ASAP7 block of 337.284 by 87.21 um that sits between the
 PCIe Gen5 x16 controller above its north edge and the packet buffer below its
 south edge. It makes its own datapath clock from two PLL clocks and forwards
 it to both neighbors, which switch rate with it. What is seen at the ports and
@@ -343,18 +343,17 @@ every clock edge. The static IR drop at this power is 2.60% (18.2 mV) on VDD,
 within the specification's 3% for this block. That limit is the block's share,
 and the drop of the chip's grid down to the M7 pins adds to it.
 
-Views of release 1.1
---------------------
+Hand-off views
+--------------
 
-Release 1.1 is the database of the functional ECO (flow variant ``eco1``).
-``make views-eco1 RUN=r20 VARIANT=eco1`` builds its views into
-``build/views_eco1``, and ``make views-eco1-update`` copies those that are
-committed into ``views/eco1``. The abstract, the pin order and the constraints are made as
-for release 1.0. The timing models and the GDS differ, as described below.
-The figures in this section were first taken with the same recipe on
-release 1.0's database (run ``r20`` after its ECO), and the views built
-from release 1.1's database (flow variant ``eco1`` of run ``r20``) agree with
-them within 0.1 ps.
+``make views RUN=r23 VARIANT=eco`` builds the views of the final database into
+``build/views``, and ``make views-update`` copies those that are committed
+into ``views/``: the abstract, the pin order, the constraints of each mode,
+a pair of timing models for each mode and corner, and the sums of the
+netlist, GDS and SPEF. The models and the GDS are described below. Their
+figures were first taken on release 1.0's database (run ``r20`` after its
+ECO) and agreed within 0.1 ps on release 1.1's; the figures of run ``r23``
+that differ are given where they were read again.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -362,7 +361,8 @@ Timing models
 Each mode and corner has a pair of Liberty models,
 ``lib/pdma_<mode>_<corner>_late.lib`` and ``lib/pdma_<mode>_<corner>_early.lib``
 (libraries ``pdma_fast_SS_late``, ``pdma_fast_SS_early`` and so on). The late
-model is release 1.0's model with the forwarded clock arcs added. The early
+model is the one that ``write_timing_model`` writes, with the forwarded clock
+arcs added. The early
 model has the same pins, arcs and checks, but each clock-to-output table comes
 from the shortest path to the output instead of the longest, and each
 forwarded clock table from the earliest arrival. A parent reads the late model
@@ -372,13 +372,13 @@ analysis. In OpenSTA this is done as follows (or with ``-liberty_max`` and
 
 .. code-block:: tcl
 
-   read_liberty -max views/eco1/lib/pdma_fast_SS_late.lib
-   read_liberty -min views/eco1/lib/pdma_fast_SS_early.lib
+   read_liberty -max views/lib/pdma_fast_SS_late.lib
+   read_liberty -min views/lib/pdma_fast_SS_early.lib
 
-Release 1.0's single model gave the latest clock-to-output to both analyses.
+A single model would give the latest clock-to-output to both analyses.
 The table gives, for each model pair, how much earlier the earliest
 clock-to-output of an output can be than its latest, which is how optimistic a
-parent's hold check against release 1.0's model was. The setup and hold arcs
+parent's hold check against such a model would be (run ``r20``). The setup and hold arcs
 of the inputs are the same in both models, the worst requirement over the
 block's paths, so a parent's checks at our inputs are as before. Neither model
 includes the block's OCV derates, which the parent applies.
@@ -411,7 +411,7 @@ clocks on the instance's pins, whose source latency then runs through the arc.
    set_propagated_clock [get_clocks host_clk_north]
 
 The arcs carry the insertion below, in ps, for the fast mode with no load on
-the ports beyond the model's pins. The rise is the port's rising edge after
+the ports beyond the model's pins (run ``r20``). The rise is the port's rising edge after
 the rising edge at ``clk_g5`` and the fall likewise.
 
 ======  ==================  ===========  ==========  ===========  ==========
@@ -437,10 +437,9 @@ Checks
 ``tests/views/check_model.tcl``, given both models of a pair, holds every
 setup and hold requirement, every latest and earliest clock-to-output and the
 forwarded clock insertion to the block's own figures within 0.5 ps. All six
-pairs pass with differences of at most 0.009 ps. Release 1.0's model
-``pdma_fast_SS.lib``, read for both analyses, fails the same check with 1,271
-earliest figures up to 258.7 ps late and no insertion at the forwarded clock
-ports. ``tests/views/check_parent.tcl`` times a parent
+pairs pass with differences of at most 0.009 ps (run ``r20``). A single
+late model read for both analyses fails the same check, with 1,271 earliest
+figures up to 258.7 ps late and no insertion at the forwarded clock ports. ``tests/views/check_parent.tcl`` times a parent
 (``tests/cases/views_parent.v``) with two packet buffer registers on
 ``host_clk_south``, one capturing ``tx_valid`` and one launching ``rx_valid``.
 For every pair, the registers are clocked by the rate clock through the arc,
@@ -453,18 +452,15 @@ GDS
 ~~~
 
 The flow writes its creation and modification dates into the BGNLIB record
-and every BGNSTR record of the GDS, so the sum of release 1.0's GDS in
-``views/checksums.txt`` changes with every build of it. Release 1.1's GDS view (``build/views_eco1/eco1/pdma.gds``)
-is the flow's GDS with these dates set to zero, as KLayout writes them when
-told to leave out timestamps. Every other byte is the flow's.
-``tests/views/check_gds.py`` compares the two streams record by record, reads
-both in KLayout as the same layout, and writes a second copy with the same
-SHA-256. ``views/eco1/checksums.txt`` gives the sum of this GDS, which a
-rebuild of the views from the same layout repeats. A second merge of the GDS
-from the final DEF of run ``r20`` had another sum than the flow's GDS, and the
-same sum once its dates were cleared. It lists the GDS by its
-path in the build folder, ``eco1/pdma.gds``, next to the netlist and the SPEF
-as for release 1.0.
+and every BGNSTR record of the GDS, so the sum of its GDS changes with every
+build. The GDS view (``build/views/pdma.gds``) is the flow's GDS with these
+dates set to zero, as KLayout writes them when told to leave out timestamps.
+Every other byte is the flow's. ``tests/views/check_gds.py`` compares the two
+streams record by record, reads both in KLayout as the same layout, and
+writes a second copy with the same SHA-256. ``views/checksums.txt`` gives the
+sum of this GDS, which a rebuild of the views from the same layout repeats.
+A second merge of the GDS from the final DEF of run ``r20`` had another sum
+than the flow's GDS, and the same sum once its dates were cleared.
 
 Open items
 ----------

@@ -1,0 +1,148 @@
+Release 1.2: three port faults and the clock report, in a new layout
+===================================================================
+
+Release 1.1 had three faults at its ports, and ``make report-clock`` passed
+whatever it measured. This record covers the failing test of each fault, the
+fix, and run ``r23``, a new layout of the fixed RTL that also carries
+functional ECO 1's fix in its sources. Release 1.1's database was not on this
+machine, so a new run was the shorter way to one layout with every change,
+and it leaves no ECO on top of another.
+
+Each test below was run on release 1.1's RTL (commit 39fa2e8, the RTL and
+bench of functional ECO 1 folded into the sources) and on the fixed RTL,
+with the bench that sign-off builds (Verilator) and ``+period_ns=0.941176``.
+
+A max_payload write during a packet
+-----------------------------------
+
+The write builder registered the request size from ``max_payload`` in every
+cycle. A request's header took the size of its first beat, but the end of
+the request was found by comparing later beats with the size of their own
+cycle. ``wr_payload_change`` (chained after ``latency``) writes CONTROL from
+0x0D to 0x2D while the first 128-byte request of a 1,256-byte packet waits
+for ``wr_ready``, and then, with ``wr_ready`` high, changes the size while a
+512-byte and a 128-byte request are half sent. On release 1.1's RTL::
+
+  [292181] packet 0: first beat at rx in host cycle 264, first request waiting at wr in cycle 269
+  [320057] CONTROL 0000002d acknowledged in host cycle 299, wr_ready rises
+  BENCH FAIL: packet 0 (queue 9, 1256 bytes, buffer 8a5c300000000000) request 0 beat 1 of 2:
+  wr_eop is 0 (test wr_payload_change, host cycle 300, 321402)
+
+The two ``wr_ready``-high cases fail alone in the same way (``request 0 beat
+7 of 8: wr_eop is 0`` and ``request 0 beat 1 of 2: wr_eop is 0``). The
+builder now keeps the size bits of the packet's first beat for the rest of
+the packet, so a write acts from the next packet. On the fixed RTL::
+
+  [550057] packet 2: max_payload 512 B to 128 B while its first request waits for beat 3, host cycle 543
+  [780057] packet 4: max_payload 128 B to 512 B while its first request waits for beat 1, host cycle 787
+  FIGURE rx_packets 6
+  BENCH PASS
+
+A max_read write while a read is planned or split
+-------------------------------------------------
+
+Both transmit readers read the live ``max_read`` code at their measure and
+plan stages, and the splitter read it again for every later part. A packet
+planned as two parts could leave in four, with ``tx_last`` on a part in the
+middle, and a change to 4 KB could size a part across a 4 KB boundary.
+``tx_read_size_change`` (chained after ``tx_cases``) changes the size while
+the 2,363-byte packet at 0x124900 is planned, while a batch waits behind a
+stalled read lane, and while the descriptor store is full and a packet waits
+for a slot. On release 1.1's RTL::
+
+  [463040] CONTROL written with max_read 256 B by host cycle 451
+  BENCH FAIL: packet read at 0000000000125000 of 256 bytes is not the next part of packet
+  seq 0 (2363 bytes at 0000000000124900) split at 4096 bytes (test tx_read_size_change,
+  host cycle 460, 471952)
+
+Run alone, the other parts fail too::
+
+  batch read at 4000000000000480 of 192 bytes is not the next part of doorbell 1's batch
+  (256 bytes at 4000000000000440) split at 128 bytes
+  read at 3000006600000f80 of 536 bytes crosses a 4 KB boundary
+  read at 4000000000002080 of 4096 bytes crosses a 4 KB boundary
+
+Each reader now takes the size code when it measures a read and carries it
+through the plan and the splitter (15 flip-flops). With the size unchanged
+the design runs cycle for cycle as before: the output of ``tx_cases`` and
+both ``random`` runs is the same byte for byte. On the fixed RTL::
+
+  [632082] 3 reads checked against splits at 4096 or 256 bytes
+  [831574] 3 reads checked against splits at 4096 or 256 bytes
+  [1191036] 40 reads checked against splits at 128 or 4096 bytes
+  [2244015] 178 reads checked against splits at 128 or 4096 bytes
+  FIGURE tx_packets 163
+  BENCH PASS
+
+Writing CONTROL once the first part is on ``rd`` does not change that
+packet's split on release 1.1, since the rest is sized in the same cycle, so
+the test also writes it while the packet waits for its slot.
+
+Power-up with a rate gate enabled and its clock stopped
+-------------------------------------------------------
+
+``clk_rst_n`` set the host hold and cleared the clock-ok synchronizers
+without a clock only while both gate enables were low. The enables have no
+reset of their own and clear only on their own clock, so an enable that
+powered up at 1 with its clock stopped left every ready and valid output at
+its power-up value. The bench cannot reach inside the block, so
+``power_up_enable_set`` (chained after ``reset_host``) reaches the same
+state at the ports: it runs on ``clk_g5`` with all six handshake outputs
+high, stops both rate clocks, then drops ``clk_rst_n`` and ``cfg_rst_n``;
+then the same on ``clk_g4``. On release 1.1's RTL::
+
+  [736082] host_clk stopped on clk_g5 after host cycle 731, ready/valid outputs 111111
+  BENCH FAIL: ready/valid outputs 111111 0.2 ns after clk_rst_n fell with the rate clocks
+  stopped, expected all low
+
+With that check made non-fatal in a scratch copy, the outputs are still high
+at the first ``host_clk`` edges after the clocks start (``host_clk_south
+edge 1 of the power-up reset: rx_ready 1 tx_valid 1``), and the bench's PCIe
+controller takes a write request that no packet accounts for.
+
+No logic without a clock can tell a stopped gate from a running one, so
+``clk_rst_n`` now sets the hold from the pin's fall whatever the enables
+hold (review row R50). In mid-traffic the outputs therefore fall with the
+pin, asynchronously to ``host_clk``, and the integration notes say so; the
+stop, the restart and ``host_rst_n`` are unchanged. On the fixed RTL::
+
+  [736082] host_clk stopped on clk_g5 after host cycle 731, ready/valid outputs 111111
+  [809919] host_clk stopped again after 102 edges with clk_rst_n low
+  [870814] ready outputs high in cycle 795, 65 host_clk edges after the pin's fall
+  [7126214] host_clk stopped on clk_g4 after host cycle 6790, ready/valid outputs 111111
+  [7202874] host_clk stopped again after 54 edges with clk_rst_n low
+  [7283131] ready outputs high in cycle 6830, 41 host_clk edges after the pin's fall
+  BENCH PASS
+
+The bench's check that no output moves between ``host_clk`` edges then
+failed ``reset_clk`` on seeds 3, 13, 16 and 24 of 24, where the pin fell
+within 0.15 ns after a falling edge. It now lets the six ready and valid
+outputs fall, and only fall, while ``clk_rst_n`` is low; every other output
+is held to it as before, and seeds 1, 3, 13, 16 and 24 pass. ``make
+reset-xcheck`` passes (216 checks).
+
+Each fix has a sign-off fault that takes it out again and must fail its run:
+``payload_size_live``, ``read_size_live`` and ``clear_waits_for_enables``.
+
+The clock report
+----------------
+
+``report_clock.tcl`` printed MISS when a figure was over its target and
+exited 0, and the make target passed on any line with PASS, MISS or FAIL, so
+an insertion of 374.0 ps against 350 ps passed. ``make report-duty`` did the
+same. Both now exit with an error when a target is missed. The clock report
+writes its figures to ``report_clock.figures`` in the run's logs and judges
+a file of figures given in ``CLOCK_FIGURES``; ``make report-clock-cases``,
+which CI runs, gives::
+
+  PASS 5 of 5 targets met
+  tests/cases/report_clock_missed_figure.figures: FAIL no figure slow,skew_ps
+  tests/cases/report_clock_missed_insertion.figures: MISS host_clk insertion fast 374.0 ps, target 350 ps
+  tests/cases/report_clock_missed_insertion.figures: MISS host_clk insertion slow 371.9 ps, target 350 ps
+  tests/cases/report_clock_missed_insertion.figures: FAIL 2 of 5 targets missed
+  tests/cases/report_clock_missed_skew.figures: MISS host_clk skew slow 85.0 ps, target 80 ps
+  tests/cases/report_clock_missed_skew.figures: FAIL 1 of 5 targets missed
+  tests/cases/report_clock_missed_slvt.figures: MISS SLVT share 28.5 %, target 28 %
+  tests/cases/report_clock_missed_slvt.figures: FAIL 1 of 5 targets missed
+
+RUN_R23_LAYOUT

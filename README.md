@@ -186,7 +186,10 @@ PASS (30 checks passed). What it holds:
 
 Release 1.1 is release 1.0's layout with the stale ring read fixed as a
 functional ECO (`eco/eco1`, run record "Functional ECO 1 on release 1.0's
-layout"). The rings now cancel a held read, with no answer, in the cycle in
+layout"). Its last commit is 54c8390. Release 1.2's sources carry the same
+fix, so the ECO's patches, scripts and make targets (`eco/eco1`,
+`flow/eco1.mk`, `flow/views_eco1.mk`, `signoff/pdma_eco1.toml`) stay in the
+tree outside the build and CI, and run at commit 54c8390. The rings now cancel a held read, with no answer, in the cycle in
 which a pop of its queue takes the slot it names. The frozen RTL, bench and
 flow scripts are release 1.0's, so `make signoff` still rebuilds release
 1.0 (run `r22` did, at commit 3f05eaa, with the same netlist as run `r20`
@@ -217,19 +220,24 @@ What it holds:
   `[frozen]` table (ports, pins, pin order, outline, placement and clock tree
   of release 1.0's final database) and goals (cells added, moved and
   removed, nets rerouted, setup and hold no worse than release 1.0's);
-* the views of release 1.1 in `views/eco1/`, with an early and a late
-  timing model per mode and corner, arcs for the forwarded clocks, and a
-  GDS whose dates are cleared so that its SHA-256 repeats on a rebuild.
+* the views of release 1.1 in `views/eco1/` at commit 54c8390, with an
+  early and a late timing model per mode and corner, arcs for the forwarded
+  clocks, and a GDS whose dates are cleared so that its SHA-256 repeats on a
+  rebuild.
 
 ## RTL after freeze
 
-The RTL was frozen at commit a24900f. Two changes followed, each with a
+The RTL was frozen at commit a24900f. Six changes followed, each with a
 failing test as its reason:
 
 | commit | change | reason |
 |---|---|---|
 | 4704b71 | the host hold is set and the clock-ok synchronizers are cleared without a clock while the `host_clk` mux is stopped | `gatesim` from a random start, and `+test=power_cycle`, which fails on the frozen RTL |
 | 2d57679 | a favoured engine takes the ring read request over a held read of another queue, and the dropped read is answered without a block | `+test=rx_burst`, which dropped a packet whose block was in its ring |
+| 39fa2e8 | the rings cancel a held read in the cycle in which a pop of its queue takes the slot it names (functional ECO 1's fix, in the sources) | `+test=rx_rotate +then=rx_stale_read` |
+| 05bc171 | `clk_rst_n` sets the host hold and clears the clock-ok synchronizers from the pin's fall, whatever the rate gate enables hold | `power_up_enable_set`, which fails on release 1.1's RTL |
+| 05f4a1a | the write builder keeps a packet's request size from its first beat | `wr_payload_change`, which fails on release 1.1's RTL |
+| 81c2e72 | the transmit readers take the read size once, when they measure a read, and carry it through plan and splitter | `tx_read_size_change`, which fails on release 1.1's RTL |
 
 | item | value |
 |---|---|
@@ -247,34 +255,50 @@ and outline).
 
 ## Known weaknesses
 
-* Release 1.0 has a functional fault: a ring read held at a busy memory
-  while its queue is evicted, bound again and popped through its ring lands
-  a slot that no longer holds a block (review row R20). Release 1.1 fixes it
-  (functional ECO 1, below), and `+test=rx_rotate +then=rx_stale_read`
-  fails on release 1.0's RTL and netlist.
-* Release 1.0's bench does not replay the Murphi counterexamples. Release
-  1.1's bench does, for the eight whose sequence the ports can show; the
-  others are driver rules, bounds of the model, or need packet starts one
-  cycle apart, which the RTL never accepts (run record "Functional ECO 1 on
-  release 1.0's layout"). Two of the eight faults are caught by the run
-  that the counterexample is chained after, before the counterexample part
-  runs, and `rx_stale_read` and the burst case are exact to the cycle, so a
-  later change of pipeline timing can make them pass without the fault.
-* Functional ECO 1 finds `request_valid` in release 1.0's netlist as the
-  enable of the clock gate of the held request's queue and slot registers,
-  and its other inputs by register name; sign-off's `equiv` and `rtl`
-  checks, not the script, prove the patched netlist. The patch session
-  times nothing with routed wires, and its placement put new wires beside
-  release 1.0's worst path and one slow net, which four threshold swaps of
-  release 1.0's cells then mended. Its spacing stage finds a net too near
-  a kept wide wire by bands on the second track beside each wide segment,
-  which holds for wires on the tracks; it obstructs only the bands within
-  10 um of the pins of the nets it routes again, and reads every band again
-  afterwards.
+* Under `clk_rst_n` in mid-traffic the ready and valid outputs fall with the
+  pin, asynchronously to `host_clk`, since no logic without a clock can tell
+  a stopped rate gate from a running one at power-up (review row R50). A
+  transfer in the cycle of the fall may be taken by one side only, and the
+  host domain's registers can see the hold change at any time in that
+  cycle; `host_rst` clears them at the next edges. We did not check whether
+  an SRAM write in that cycle can be disturbed. The integration notes tell a
+  neighbor to reset with the block. The bench's check that no output moves
+  between `host_clk` edges lets the six ready and valid outputs fall while
+  `clk_rst_n` is low.
+* `power_up_enable_set` reaches the power-up state of a gate enable at 1
+  with its clock stopped through the ports, by stopping a running rate
+  clock, since the bench cannot set a flip-flop inside the block; a random
+  power-up state is reached only by sign-off's `gatesim` starts.
+* A post or a return of a block can wait without limit: packets that read
+  one ring memory in every cycle (one-beat packets rotating over nine to
+  eleven queues of one memory, dropped or with two blocks or more in their
+  rings) hold the append stage, and `db_ready` stays low as long. A
+  simulation outside the bench held a post 19,955 cycles. The interface
+  specification states the windows with these held cycles; the design was
+  not changed. The bench's reference model still settles a post 16 cycles
+  and a return 32 cycles after its doorbell, and fails a run in which
+  `db_ready` is low 16 cycles in a row, which no bench run reaches.
+* `max_payload` acts from the next packet and `max_read` from the next read
+  measured. The reference model treats a CONTROL write while receive
+  packets are pending as a fault and splits a read at the size of its first
+  part, so `wr_payload_change` and `tx_read_size_change` check the split
+  with their own code and the random runs never change a size in traffic.
+* Release 1.1 and the functional ECO's scripts run only at commit 54c8390;
+  `make eco1` never ran there in one piece from a clean checkout.
+* The bench replays eight of the Murphi counterexamples, those whose
+  sequence the ports can show; the others are driver rules, bounds of the
+  model, or need packet starts one cycle apart, which the RTL never accepts
+  (run record "Functional ECO 1 on release 1.0's layout"). Two of the eight
+  faults are caught by the run that the counterexample is chained after,
+  before the counterexample part runs, and `rx_stale_read` and the burst
+  case are exact to the cycle, so a later change of pipeline timing can make
+  them pass without the fault.
 * Transmit reaches the goal only with a maximum read size of 256 B or more,
   since 128 tags of 128 B keep too little in flight.
-* The move to eight engines, the ring layout and the two RTL changes after
-  freeze have had no second design review.
+* The move to eight engines, the ring layout and the RTL changes after
+  freeze have had no second design review by a reviewer who had no part in
+  them; review rows R48 to R51 record the faults of release 1.1 and their
+  fixes.
 * Three mutants survive within the bars: the reclaim counter memory's enable
   stuck at 1, the clear of the register port's acknowledge synchronizer stuck
   inactive and a one-cycle wait in the transmit packet reader's check stage.
@@ -340,28 +364,22 @@ and outline).
 
 ## Hand-off views
 
-`make views RUN=r20 VARIANT=eco` writes the block's views into
+`make views RUN=r23 VARIANT=eco` writes the block's views into
 `build/views`, and `make views-update` copies those that are committed into
 `views/`: the LEF abstract, the pin order, the constraints of each mode, and
-a Liberty timing model of the fast and slow modes at SS, TT and FF, each
-written in a session of its own corner and read back against the block by
-`tests/views/check_model.tcl`. The netlist, GDS and SPEF are too large to
-commit, and `views/checksums.txt` gives their SHA-256. Sign-off's `rebuilt`
-check compares the committed views with those it finds built. The models
-carry only the latest clock-to-output of each output, so a parent's hold
-check against them is optimistic by up to 263 ps at SS (run `r17`), and they carry no
-OCV. The forwarded clocks carry no arcs. The constraints source the sign-off
+for the fast and slow modes at SS, TT and FF a late and an early Liberty
+timing model, each pair written in a session of its own corner. The late
+model carries the latest clock-to-output of each output, the early one the
+earliest, for a parent's hold analysis, and both carry arcs for the
+forwarded clocks with the tree's insertion. Each pair is read back against
+the block by `tests/views/check_model.tcl` and timed in a small parent by
+`tests/views/check_parent.tcl`. The netlist, GDS and SPEF are too large to
+commit, and `views/checksums.txt` gives their SHA-256; the GDS view has the
+flow's dates cleared, so its sum repeats on a rebuild of the same layout.
+Sign-off's `rebuilt` check compares the committed views with those it finds
+built. The models carry no OCV. The constraints source the sign-off
 command's own `sdc.tcl`, which a parent needs too. Integration is described
 in the integration notes (doc/integration.rst).
-
-The views of release 1.1 (`make views-eco1`, `views/eco1/`) mend two of
-those faults. Each mode and corner has a late model, release 1.0's with
-arcs for the forwarded clocks, and an early model whose clock-to-output
-tables come from the shortest paths, for a parent's hold analysis. The
-forwarded clocks have arcs from the rate clock with the tree's insertion,
-which a parent-level run checks (`tests/views/check_parent.tcl`). The GDS
-view has its dates cleared, so its SHA-256 in `views/eco1/checksums.txt`
-repeats on a rebuild; the flow's own GDS does not.
 
 ## Tools
 
@@ -375,17 +393,16 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the lock, design and bench checks of the patched copy of functional ECO 1, the four-state reset check, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the clock report's judgement on its test cases (`make report-clock-cases`), the four-state reset check, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/$(RUN)` (default `base`), at `NUM_CORES` threads (default 8) |
 | `make eco`, `make eco-route` | the ECO on the routed database of `RUN`, into flow variant `eco`: slew and setup by sizing and hold in the flow's constraints, hold in shift, one incremental route of both, final report and GDS; `eco-route` starts again from the route. `ECO_FROM` and `ECO_VARIANT` name the variant it starts from and the one it writes, for a second pass |
 | `make signoff` | the flow from a clean checkout to GDS, the ECO, the views, the whole sign-off of the ECO's database (of the routed one with `SIGNOFF_VARIANT=base`), which renews `runs/signoff.csv`, and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level, the duty-cycle report and the analyses. It fails if any of them fails |
-| `make report-place`, `make report-clock` | placed slack; the clock report of the final database (`VARIANT=eco` for the ECO's) |
+| `make report-place`, `make report-clock`, `make report-clock-cases` | placed slack; the clock report of the final database (`VARIANT=eco` for the ECO's), which fails when a target is missed; its judgement on the figures files in `tests/cases` |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation of the final netlist (`VARIANT=eco` for the ECO's); the four-state reset check |
 | `make rate-switch-gate` | the rate switch of the routed clock cone with SDF delays at SS and FF, in Icarus |
-| `make report-duty` | the forwarded clocks' duty-cycle distortion by static timing, stage by stage from `clk_g5` to each port, at SS, TT and FF, of the final database or of `CLOCK_ODB` |
+| `make report-duty` | the forwarded clocks' duty-cycle distortion by static timing, stage by stage from `clk_g5` to each port, at SS, TT and FF, of the final database or of `CLOCK_ODB`, which fails when a phase is under the limit |
 | `make analyses` | rate mux paths in both modes, port slack by edge, pins by edge and power by SRAM, into tables under `runs/` (`POWER_SIGNOFF` names the sign-off folder whose power it reads) |
-| `make views`, `make views-update` | the hand-off views into `build/views`, and the committed ones from there into `views/` |
-| `make eco1` | functional ECO 1 on release 1.0's database of `RUN` (built by `make signoff` when absent), into flow variant `eco1`: the patched copy (`make eco1-src`) and its synthesis (`eco1-synth`), the patch, route, repair, spacing and shift hold stages (`eco1-layout`, `eco1-repair`, `eco1-spacing`, `eco1-hold`), the views of release 1.1 (`views-eco1`, `views-eco1-update`), the sign-off of `signoff/pdma_eco1.toml` with `--record`, and the project's own scripts on the ECO's database |
+| `make views`, `make views-update` | the hand-off views into `build/views`, each timing model pair read back and timed in a parent, and the committed ones from there into `views/` |
 | `make model` | the Murphi models, outside CI |
 | `make picture` | the layout pictures of the placed and the final database |
 
@@ -401,7 +418,7 @@ signed off.
 | `tests/` | the four-state reset check, the scan shift simulation, the gate-level rate switch and the timing model check |
 | `flow/` | constraints by mode, flow settings, Tcl hooks and the make fragments of the rate switch, analyses and views |
 | `signoff/` | sign-off configuration, the locked limits and the open items (`signoff/pending`) |
-| `views/` | the hand-off views of release 1.0, and those of release 1.1 in `views/eco1/` |
-| `eco/eco1/` | functional ECO 1: the patches of the RTL and bench, the netlist patch and the layout ECO's scripts |
+| `views/` | the hand-off views of the current release |
+| `eco/eco1/` | functional ECO 1 of release 1.1, which runs at commit 54c8390: the patches of the RTL and bench, the netlist patch and the layout ECO's scripts |
 | `doc/` | specification, interface specification, integration notes, review record, protocol models |
 | `runs/` | the table of runs, a record of each run that decided something, the analysis tables and the sign-off figures (`runs/signoff.csv`) |
