@@ -5,19 +5,15 @@ Foamflower-PDMA integration notes
 PCIe Gen5 x16 controller above its north edge and the packet buffer below its
 south edge. It makes its own datapath clock from two PLL clocks and forwards
 it to both neighbors, which switch rate with it. What is seen at the ports and
-registers is fixed in the interface specification. The figures here come from
-the database of run ``r20`` after its ECO (flow variant ``eco``), and each
-names the run record it comes from; ``make analyses RUN=r20 VARIANT=eco``
-rebuilds those records. That database ended SIGNOFF PASS, also under
-sign-off's release bars, and is release 1.0's. ``make signoff`` built it in
-one piece from a clean checkout, and its netlist is that of run ``r19``
-(run ``r18``'s routed database taken through the ECO again), so figures
-named for run ``r19`` hold for it unchanged. The ECO keeps long nets as
+registers is fixed in the interface specification. A figure here that
+names no run comes from run ``r20`` after its ECO, release 1.0's database,
+whose netlist is that of run ``r19``. Release 1.2 is run ``r24``
+after its ECO, a new layout of the same floorplan scripts on a core three
+sites wider, and ``make signoff`` rebuilt the analysis tables under
+``runs/`` and the committed views from it. The ECO keeps long nets as
 routed, sizes cells for setup and slew, repairs hold in shift through the
 clock gates as sign-off times them, and routes the trunk and fishbone nets
-again. The
-committed views, the clock and scan figures and the open items below come
-from it.
+again.
 
 Clocks
 ------

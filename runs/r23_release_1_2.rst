@@ -145,4 +145,72 @@ which CI runs, gives::
   tests/cases/report_clock_missed_slvt.figures: MISS SLVT share 28.5 %, target 28 %
   tests/cases/report_clock_missed_slvt.figures: FAIL 1 of 5 targets missed
 
-RUN_R23_LAYOUT
+Run r23
+-------
+
+``make signoff RUN=r23 NUM_CORES=10`` started from a clean checkout of
+commit 423cd6d, which moved to commit 3061cf4 during the detailed route (the
+commits between change the bench, the view rules and documents). The fixes
+add 20 flip-flops, and the synthesized area rose from 14,619.5 to 14,625.6
+um2.
+
+==========================  ==============================================
+stage                       result
+==========================  ==============================================
+detailed placement          setup -1.8 ps (ideal clocks), +8.2 ps on ``r20``
+clock tree                  setup +20.6 ps, hold +9.6 ps
+global route                no overflow, 778,375 um
+detailed route              0 violations
+ECO session                 setup -16.0 to +10.1 ps, hold -7.0 to +8.0 ps,
+                            shift hold +5.9 ps; 20 drivers sized for slew
+ECO route                   0 violations
+==========================  ==============================================
+
+The whole sign-off of its ECO's database (``--record``, at low priority
+beside run ``r24``) failed two checks on one net::
+
+  FAIL  electrical   10 of 19 items passed
+        fail slew/fast/SS: 9 pins over; worst _116069__tap3_1/ENA 0.6331 ns (at most 0.32)
+  FAIL  slack        59 of 60 items passed
+        fail setup/fast/SS: -0.093938 ns (at least 0), rx_sop to _116069__tap3_1/ENA;
+        8 of 33395 endpoints miss
+
+The net is ``u_rx.start``, the enable of 15 clock gate copies across the
+strip. Its slew at ``_116069__tap3_1/ENA`` is 268 ps on the routed database
+with the flow's extraction and 563 ps on the ECO's. The ECO's slew sizing,
+which sizes the driver of every pin over 90% of the limit, took its driver
+``_079480_`` from INVx2 to INVx3. The larger cell moved, so the ECO route
+laid the whole net anew, the case that review row R39 keeps long nets out
+of. The ECO now sizes the driver of a net whose pins span more than 40 um
+only for a pin over the limit itself, since such a net keeps its wires and
+its slew in the session is the one that sign-off reads, and it keeps those
+nets and drivers out of buffering and setup repair. On run ``r23``'s
+routed database that session sized 6 drivers instead of 20, left no pin over
+320 ps and reached the same setup (+10.1 ps); its route was stopped, so the
+change was not judged by sign-off there.
+
+Run ``r23`` also broke the floorplan check that CI runs: its synthesized
+area is 53.02% of the core, over the specification's 53%. Run ``r24`` has a
+core three sites wider (332.964 um, 6,166 sites, 52.993%).
+
+Run r24
+-------
+
+``make signoff RUN=r24 NUM_CORES=10`` started from a clean checkout of
+commit 354d3f8 (the wider core). Its detailed route was killed for want of
+memory while the trial ECO route above ran beside it, and ``make signoff``
+started again from the route at commit d350c32, which adds the ECO's
+long-net rule; the commits between change documents and the ECO script
+only. The floorplan check passes on its placement (starting utilization
+52.993%, 16 chains of 973 or 974 flip-flops).
+
+==========================  ==============================================
+stage                       result
+==========================  ==============================================
+detailed placement          setup +6.7 ps (ideal clocks)
+clock tree                  setup +22.2 ps, hold +9.7 ps
+global route                no overflow, 781,158 um
+@@R24_STAGES@@
+==========================  ==============================================
+
+@@R24_STATE@@

@@ -162,6 +162,40 @@ Open:
   ps, with the clock tree's cells and wires unchanged; the coupling of the
   new wires was not traced to a clock net.
 
+## Release 1.2
+
+Release 1.2 is a new layout, run `r24`, whose sources carry three fixes of
+faults at release 1.1's ports and functional ECO 1's fix of the stale ring
+read (run record "Release 1.2: three port faults and the clock report, in a
+new layout"). What changed from release 1.1:
+
+* a `max_payload` write during a packet acts from the next packet, so every
+  write request's beats agree with its byte count (review row R48,
+  `wr_payload_change`);
+* a `max_read` write acts from the next read measured, so the parts of a
+  read tile it and `tx_last` comes on its last part (R49,
+  `tx_read_size_change`);
+* `clk_rst_n` holds the ready and valid outputs from the pin's fall, also at
+  power-up with a rate gate enable set and its clock stopped; in
+  mid-traffic they now fall with the pin, asynchronously to `host_clk`
+  (R50, `power_up_enable_set`);
+* `make report-clock` and `make report-duty` fail when a target is missed,
+  and `make report-clock-cases` shows the judgement failing on missed
+  figures (R51);
+* the core is three sites wider (332.964 um), since the fixes took the
+  synthesized area over 53% of the old core;
+* the ECO sizes the driver of a net longer than 40 um for slew only over
+  the limit itself and keeps such nets out of buffering and setup repair,
+  after run `r23` failed sign-off on one such net that it had rerouted;
+* the views hold an early and a late timing model per mode and corner, as
+  release 1.1's did.
+
+The specification, interface specification and integration notes also
+state the transmit latencies that the design has (7 cycles from a doorbell
+to its batch read, 4 from a completion beat to `tx`), the post and return
+windows with the held cycles of a busy ring memory, and the port rules that
+were missing.
+
 ## Release 1.0
 
 Release 1.0 of `pdma` is commit 9ddad31. Its
