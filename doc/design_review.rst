@@ -595,6 +595,8 @@ count.
      - ``make report-clock-cases`` in CI (one file of met figures, four of
        missed ones), and ``make report-clock`` on run ``r23``
 
-All twelve bench runs pass on the RTL with both changes after freeze, and the
-whole sign-off has run on the databases of runs ``final``, ``release``,
-``r16``, ``r17``, ``r18``, ``r19`` and ``r20`` after their ECOs.
+All twelve bench runs pass on the RTL with the six changes after freeze, and
+the whole sign-off has run on the databases of runs ``final``, ``release``,
+``r16``, ``r17``, ``r18``, ``r19`` and ``r20`` after their ECOs. Runs ``r23``
+and ``r24`` of release 1.2 failed it (run record "Release 1.2: three port
+faults and the clock report, in a new layout").

@@ -1,5 +1,5 @@
 Release 1.2: three port faults and the clock report, in a new layout
-===================================================================
+====================================================================
 
 Release 1.1 had three faults at its ports, and ``make report-clock`` passed
 whatever it measured. This record covers the failing test of each fault, the
@@ -189,6 +189,15 @@ routed database that session sized 6 drivers instead of 20, left no pin over
 320 ps and reached the same setup (+10.1 ps); its route was stopped, so the
 change was not judged by sign-off there.
 
+The same sign-off's ``rtl`` check, which ran 85 minutes at low priority,
+reported 3 registers whose next state differs from the RTL (the ring
+memory 2 enables and the descriptor store address) and 1,320 it could not
+match; the check on run ``r24``'s routed database, with the same RTL,
+passed in 446 s with 3 of 50,315 points resting on random cycles. We did
+not trace the result on run ``r23``. That sign-off was stopped before
+``gatesim``, ``faults``, ``drc`` and ``routing`` had ended, since its
+simulator builds took the memory that run ``r24``'s route needed.
+
 Run ``r23`` also broke the floorplan check that CI runs: its synthesized
 area is 53.02% of the core, over the specification's 53%. Run ``r24`` has a
 core three sites wider (332.964 um, 6,166 sites, 52.993%).
@@ -210,7 +219,46 @@ stage                       result
 detailed placement          setup +6.7 ps (ideal clocks)
 clock tree                  setup +22.2 ps, hold +9.7 ps
 global route                no overflow, 781,158 um
-@@R24_STAGES@@
+detailed route              0 violations
+ECO session                 setup -13.6 to +12.2 ps, hold -7.0 to +8.0 ps,
+                            shift hold +5.8 ps; 2 drivers sized for slew,
+                            78 pins left over 288 ps and none over 320 ps
+ECO route                   0 violations, 502 nets touched
 ==========================  ==============================================
 
-@@R24_STATE@@
+The whole sign-off of its ECO's database (``--record``) failed::
+
+  FAIL  electrical   10 of 19 items passed
+        fail slew/fast/SS: 14 pins over; worst _073385_/A1 0.3782 ns (at most 0.32)
+  FAIL  slack        55 of 60 items passed
+        fail setup/fast/SS: -0.066817 ns (at least 0), u_rx.u_alloc.u_table.u_macro/rd_out[56]
+        to u_rx.u_alloc.g_engine[3].u_engine.pointer_address[42]$_DFFE_PP_/D; 15 of 33387 endpoints miss
+        fail hold/fast/FF: -0.009798 ns (at least 0), u_rx.u_rings.append_block[28]$_DFF_P_/QN
+        to u_rx.u_rings.g_ring[3].u_ring.u_macro/wd_in[32]; 65 of 33354 endpoints miss
+        fail output_hold/shift/FF: -0.000692 ns (at least 0), scan_clk to host_clk_south
+
+Lock, design, rebuilt, placement, size, structure, grid, crossings, LVS,
+equiv, parasitics, corners and coverage passed; the other checks had not
+ended when this record was written. ``rtl`` passed on the routed database
+before the ECO (446 s, 3 of 50,315 points on random cycles).
+
+The slew pins are on long nets whose drivers the long-net rule kept from
+sizing because the session read them between 288 and 320 ps: the premise
+that a long net's session slew is the one sign-off reads does not hold, so
+commit 05ac49a takes the rule back. The setup and hold paths were not
+traced. The project's own scripts on the ECO's database gave:
+
+==================================  ==========================================
+script                              result
+==================================  ==========================================
+``make report-clock``               skew 74.9 / 74.9 ps, insertion 383.3 /
+                                    380.7 ps (MISS, exit status 2), SLVT 6.3%
+``make scan-shift``                 16 chains passed, 1,054 cycles
+``make report-duty``                shortest phase 442.88 ps at SS, 454.43 ps
+                                    at FF (MISS, exit status 2)
+``make rate-switch-gate``           444.3 ps low at SS, 457.0 ps at FF (fails)
+==================================  ==========================================
+
+Not run or not ended: the rest of the sign-off of run ``r24``, its
+analyses, and any ECO of run ``r23`` or ``r24`` with the ECO of commit
+05ac49a. Release 1.2 is therefore not signed off.

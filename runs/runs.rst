@@ -119,6 +119,13 @@ r20, eco1       8           functional ECO, repair  +10.1     0           +3.7  
 r20, eco1       8           functional ECO,         +10.1     0           +3.7     0         0 / 0  _022277_ routed again away
                             spacing stage                                                           from the trunk; SIGNOFF PASS
                                                                                                     (31 checks)
+r23, ECO        8           make signoff in one     -93.9     -0.68       +8.0     0         0 / 0  RTL with three port fixes;
+                            piece                                                                   53.02% of the old core;
+                                                                                                    SIGNOFF FAIL: slack and slew
+                                                                                                    on u_rx.start
+r24, ECO        8           make signoff, route     -66.8     -0.45       -9.8     0         0 / 0  core 332.964 um, 52.993%;
+                            again after OOM                                                         long-net ECO rule; SIGNOFF
+                                                                                                    FAIL: slack, 14 slew pins
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock
@@ -155,7 +162,11 @@ of commit 68c96f7. Runs ``d1`` and ``d2`` take run ``r20``'s placed
 database through the tree step at 4 and 5 threads with the trunk inverted
 (their slack is the tree step's own report), and run ``r21`` is ``make
 signoff`` in one piece at 10 threads from a clean checkout of commit
-e6e8f9b; its hold column is shift at FF.
+e6e8f9b; its hold column is shift at FF. Runs ``r23`` and ``r24`` are
+``make signoff`` at 10 threads from clean checkouts of commits 423cd6d and
+354d3f8; their slack is sign-off's, and run ``r23``'s hold column is the ECO
+session's, since its sign-off reported no hold failure before it was
+stopped.
 
 Records
 -------
@@ -180,3 +191,4 @@ Records
 * `make signoff in one piece, and long nets in the ECO route <r18_one_piece_signoff.rst>`_
 * `Duty-cycle distortion of the forwarded clocks, and an inverted trunk <r19_duty_cycle.rst>`_
 * `Functional ECO 1 on release 1.0's layout <r20_functional_eco1.rst>`_
+* `Release 1.2: three port faults and the clock report, in a new layout <r23_release_1_2.rst>`_

@@ -1,4 +1,4 @@
-# pdma slow mode constraints, copied by make views from flow/constraints for run r20, variant eco
+# pdma slow mode constraints, copied by make views from flow/constraints for run r24, variant eco
 # pdma slow mode: host_clk runs from clk_g4
 source [file join [file dirname [info script]] pdma_common.tcl]
 
@@ -112,14 +112,12 @@ set_false_path -hold -from [get_ports rate_sel]
 
 # The raw resets are asynchronous and enter only their reset synchronizers.
 # clk_rst_n also sets host_hold and clears the two clock-ok synchronizers on
-# host_clk, but only while both gate enables are low, so these paths and those
-# from the enables are bounded like the other crossings and have no removal
-# check. The clear ends either when clk_rst_n rises, with host_clk stopped for
-# at least the stop delay, or when an enable rises while clk_rst_n is low. In
-# the second case the clock reset request is 1, so host_hold and the second
-# stages already have D equal to their state, and the first stages are
-# synchronizer stages whose D (clock_ok) is low from the second rate clock
-# edge of clk_rst_n on. A removal miss therefore changes no host_clk state.
+# host_clk without a clock, so these paths are bounded like the other
+# crossings and have no removal check. When the pin rises, the clock reset
+# request is 1, so host_hold and the second stages already have D equal to
+# their state, and the first stages are synchronizer stages whose D
+# (clock_ok) is low from the second rate clock edge of clk_rst_n on. A
+# removal miss therefore changes no host_clk state.
 set_input_delay 0 -clock clk_g5 [get_ports clk_rst_n]
 set_input_delay 0 -clock host_clk [get_ports host_rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]

@@ -9,158 +9,129 @@ descriptor reads and packet reads, whose completions go down to the packet
 buffer. The block is implemented flat in ASAP7 at 1.0625 GHz (SS, 0.63 V,
 100 C) with OpenROAD-flow-scripts, with eight SRAM macros.
 
-![Routed layout of pdma, run r19](doc/pictures/pdma_routed.png)
+![Routed layout of pdma, run r24](doc/pictures/pdma_routed.png)
 
-Routed layout (run `r19` after its ECO, whose layout the release run `r20`
-repeats; `make picture RUN=r19 VARIANT=eco`): a 4:1 strip of 337 x 87 um routed on M2 to M7, the receive
-side's ring, table and counter memories in the west, the tag memory and
-descriptor store in the east.
+Routed layout of run `r24` after its ECO (`make picture RUN=r24
+VARIANT=eco`), release 1.2's layout, which has not passed sign-off: a 4:1
+strip of 337 x 87 um routed on M2 to M7, the receive side's ring, table and
+counter memories in the west, the tag memory and descriptor store in the
+east.
 
 ## Targets and results
 
-The release 1.0 column comes from run `r20` after its ECO: `make signoff
-RUN=r20 NUM_CORES=10` in one piece at 10 threads from a clean checkout of
-commit 68c96f7 (flow to GDS, ECO, views, the whole sign-off with
-`--record`, and the project's own scripts). Its final netlist has the same
-SHA-256 as runs `r19` and `r22` (run `r22` is `make signoff` in one piece
-from a clean checkout of commit 3f05eaa). The release 1.1 column comes
-from the functional ECO on that database, the flow variant `eco1` of run
-`r20` (`make eco1-synth`, `eco1-layout`, `eco1-repair`, `eco1-hold` and the
-spacing stage at 4 threads, with the committed ECO scripts), and its
-sign-off with `signoff/pdma_eco1.toml`. Bench runs are those of each release's
-`design.json` (release 1.1's chains the ECO's tests after its twelve runs),
-and the last column names the check.
+The release 1.2 column comes from run `r24` after its ECO: `make signoff
+RUN=r24 NUM_CORES=10` at 10 threads from a clean checkout of commit
+354d3f8, started again from its detailed route at commit d350c32 after the
+route was killed for want of memory (run record "Release 1.2: three port
+faults and the clock report, in a new layout"). Its ECO ran with the
+long-net rule of commit d350c32, which commit 05ac49a took back. Its
+sign-off had not ended when these figures were taken, and release 1.2 is
+not signed off (see Status). Its bench, coverage and
+mutant figures are those of the sources at commit 3061cf4 and later, which
+change no RTL or bench. The release 1.1 column is functional ECO 1 on
+release 1.0's layout (run `r20`, flow variant `eco1`, at commit 54c8390).
+The last column names the check.
 
-| target | limit | release 1.0 (run `r20`) | release 1.1 (run `r20`, `eco1`) | check |
+| target | limit | release 1.2 (run `r24`) | release 1.1 (run `r20`, `eco1`) | check |
 |---|---|---|---|---|
 | receive throughput, 1,500-byte packets | at least 504 Gb/s | 510.1 Gb/s | 510.1 Gb/s | bench `+test=workload` |
 | transmit throughput, 1,500-byte packets | at least 504 Gb/s | 525.0 Gb/s | 525.0 Gb/s | bench `+test=workload` |
 | receive latency, first beat to write request | at most 7 cycles | 5 cycles | 5 cycles | bench `+test=latency` |
 | shortest `host_clk` phase over five switches each way, RTL | at least 470 ps | 470 ps | 470 ps | bench `+test=rate_switch` |
-| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 443.5 ps low at SS, 457.3 ps at FF: not met after three attempts (464.1 ps on run `r21`, which failed sign-off) | 443.5 ps low at SS, 457.3 ps at FF, as release 1.0 | `make rate-switch-gate`, `make report-duty` |
+| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 444.3 ps low at SS, 457.0 ps at FF: not met | 443.5 ps low at SS, 457.3 ps at FF: not met | `make rate-switch-gate`, `make report-duty` |
 | RTL lines / branches covered | 90% / 90% | 100% / 99.83% | 100% / 99.83% | sign-off `coverage` |
-| mutants caught, all modules / control | 85% / 70% | 96.7% (29 of 30) / 95% (19 of 20) | 96.7% (29 of 30) / 95% (19 of 20) | sign-off `mutants` |
-| bench on the synthesized and routed netlists | every run passes | 24 of 24 | 24 of 24 | sign-off `gatesim` |
-| no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed from the starts `running` and `stopped` | 216 checks passed (patched RTL) | `make reset-xcheck` |
-| registers whose next state matches the RTL | every register | passed | passed | sign-off `rtl` |
-| placed setup slack, fast mode, SS | no worse than -47 ps | +8.2 ps | as release 1.0 (same placement) | flow, detailed placement |
-| starting utilization | 53% | 52.995% | 52.995% | flow, floorplan |
-| die area | at most 29,500 um2 | 29,400.4 um2 | 29,400.4 um2 | sign-off `goals` |
-| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | +5.0 ps (fast at SS), slow and shift met | +10.1 ps (fast at SS), slow and shift met | sign-off `slack` |
-| hold slack, every mode and corner | at least 0 | met everywhere: fast and slow +7.3 ps at FF, shift +17.5 / +8.7 / +3.6 ps at SS / TT / FF (output hold at `host_clk_south`) | met everywhere: fast and slow +7.4 ps at FF, shift +3.7 ps at FF (`cpl_data[39]`) | sign-off `slack` |
-| slew, capacitance, fanout | Liberty and SDC limits | passed at every corner | passed at every corner | sign-off `electrical` |
-| `host_clk` skew, fast / slow rate | at most 80 ps | 52.0 / 53.1 ps | 52.0 / 53.1 ps | `make report-clock` |
-| `host_clk` insertion, fast / slow rate | at most 350 ps | 374.0 / 371.9 ps: not met after three attempts | 374.1 / 371.9 ps: 0.1 ps above release 1.0 at the fast rate | `make report-clock` |
-| clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | passed | passed | sign-off `clocks` |
-| constraints read and no easier than the specification | sign-off `sdc` | passed | passed | sign-off `sdc` |
-| SLVT share of instances | at most 28% | 5.8% | 5.8% | `make report-clock` |
-| utilization after routing | | 61.8% (78,769 instances) | 61.8% (78,836 instances) | `make report-clock` |
+| mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | 96.7% (29 of 30) / 95% (19 of 20) | sign-off `mutants` |
+| bench on the synthesized and routed netlists | every run passes | not judged: the sign-off of run `r24` had not reached it | 24 of 24 | sign-off `gatesim` |
+| no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed (RTL at commit 3061cf4) | 216 checks passed | `make reset-xcheck` |
+| registers whose next state matches the RTL | every register | passed on run `r24` before its ECO (3 of 50,315 points on random cycles) | passed | sign-off `rtl` |
+| placed setup slack, fast mode, SS | no worse than -47 ps | +6.7 ps | +8.2 ps (release 1.0's placement) | flow, detailed placement |
+| starting utilization | 53% | 52.993% | 52.995% | flow, floorplan check |
+| die area | at most 29,500 um2 | 29,414.5 um2 | 29,400.4 um2 | sign-off `goals` |
+| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | -66.8 ps (fast at SS, 15 endpoints): fails | +10.1 ps (fast at SS) | sign-off `slack` |
+| hold slack, every mode and corner | at least 0 | -9.8 ps at FF in fast and slow (65 endpoints), shift output hold -0.7 ps at FF: fails | +3.7 ps (shift at FF) | sign-off `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | 14 pins over the slew limit, up to 378 ps: fails | passed at every corner | sign-off `electrical` |
+| `host_clk` skew, fast / slow rate | at most 80 ps | 74.9 / 74.9 ps | 52.0 / 53.1 ps | `make report-clock` |
+| `host_clk` insertion, fast / slow rate | at most 350 ps | 383.3 / 380.7 ps: not met | 374.1 / 371.9 ps: not met | `make report-clock` |
+| clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | not judged on run `r24` | passed | sign-off `clocks` |
+| constraints read and no easier than the specification | sign-off `sdc` | not judged on run `r24` | passed | sign-off `sdc` |
+| SLVT share of instances | at most 28% | 6.3% | 5.8% | `make report-clock` |
 | global route overflow | none | 0 | 0 (ECO route) | flow, global route |
-| detailed route violations | none | 0 from the router, in the flow and in the ECO; sign-off `routing` passed | 0 from the router in the ECO's three routes; sign-off `routing` passed | flow, ECO, sign-off `routing` |
-| DRC with the kit's deck | no class beyond a stock block's | passed | passed | sign-off `drc` |
+| detailed route violations | none | 0 from the router in the flow and the ECO route; sign-off `routing` not judged | 0 from the router; sign-off `routing` passed | flow, ECO, sign-off `routing` |
+| DRC with the kit's deck | no class beyond a stock block's | not judged on run `r24` | passed | sign-off `drc` |
 | LVS | clean | passed | passed | sign-off `lvs` |
-| static IR drop on the workload | at most 3% | 2.60% (18.2 mV) on VDD | 2.60% (18.2 mV) on VDD | sign-off `ir` |
-| power on the workload, TT | | 77.51 mW | 76.86 mW, on a workload run that now chains a counterexample run | sign-off `power` |
-| scan shift through all 16 chains | every bit | 16 chains passed, 1,052 cycles | 16 chains passed, 1,052 cycles | `make scan-shift` |
-| hold buffers | | 6,655 (485.1 um2) | 6,655, none added | final netlist |
+| static IR drop on the workload | at most 3% | not judged on run `r24` | 2.60% (18.2 mV) on VDD | sign-off `ir` |
+| power on the workload, TT | | not judged on run `r24` | 76.86 mW | sign-off `power` |
+| scan shift through all 16 chains | every bit | 16 chains passed, 1,054 cycles | 16 chains passed, 1,052 cycles | `make scan-shift` |
 
 ## Status
 
-**Release 1.1**, functional ECO 1 on release 1.0's layout, is signed off.
-Its database (flow variant `eco1` of run `r20`, after the ECO's spacing
-stage) was signed off whole with `signoff run signoff/pdma_eco1.toml -D
-run=r20 -j 10 --record`, which ended **SIGNOFF PASS** (31 checks passed;
-`antenna`, `levels` and `record` had nothing to judge), and so did the
-release bars: `signoff run signoff/pdma_eco1.toml -D run=r20 -j 10
---release` ended **SIGNOFF PASS**, 32 checks passed, `record` among them with the 28
-figures of `runs/signoff.csv`. Its figures are in `runs/signoff.csv` under `pdma_eco1`, and
-no item of `pdma_eco1` is listed in `signoff/pending`. The three M6
-spacing markers of its first sign-off, between `_022277_` and the kept
-three-times-wide trunk wire `host_trunk_root_clk`, are gone: the ECO's
-spacing stage routes such nets again away from the wide wires (review row
-R47). Setup and hold are better than release 1.0's (+10.1 and +3.7 ps), and
-the two misses of release 1.0 stand as listed, with `host_clk` insertion
-0.1 ps higher at the fast rate. `make eco1` has not run in one piece from a
-clean checkout: the database was built by its stages one by one.
+**Release 1.2 is not signed off.** Its sources carry the three fixes and
+their tests, which pass with every other bench run on the RTL
+(sign-off's lock, design, bench, coverage and mutants checks on commit
+3061cf4, whose RTL and bench are this commit's), and the documents follow
+them. Its layout, run `r24`, fails sign-off: setup -66.8 ps in the fast mode
+at SS (from a ring memory's output to an engine's pointer), hold -9.8 ps at
+FF into the ring memories' write data, shift output hold -0.7 ps at FF,
+and 14 pins over the slew limit, up to 378 ps. Lock, design, rebuilt,
+placement, size, structure, grid, crossings, LVS, equiv, parasitics, corners
+and coverage passed on it; the remaining checks had not ended when this
+status was written, and `runs/signoff.csv` still holds release 1.0's
+figures. Its ECO ran with a rule that kept long nets' drivers from slew
+sizing under the limit, made after run `r23` failed on one net the ECO had
+rerouted (review row R39's case); the ECO session read those nets under
+320 ps and sign-off read them up to 378 ps, so the rule was taken back
+(commit 05ac49a) and the ECO is again the one runs `r19`, `r20` and `r22`
+passed with. Neither run `r23` nor run `r24` has been taken through that
+ECO and signed off. `host_clk` insertion (383.3 ps) and the gate-level
+phase (444.3 ps) stay listed misses, and `make report-clock` and `make
+report-duty` now fail on them.
+
+**Release 1.1**, functional ECO 1 on release 1.0's layout, is the signed-off
+release, at commit 54c8390. Its database (flow variant `eco1` of run `r20`,
+after the ECO's spacing stage) passed `signoff run signoff/pdma_eco1.toml
+-D run=r20 -j 10 --release` (**SIGNOFF PASS**, 32 checks passed). It has the
+three port faults that release 1.2 fixes (review rows R48 to R50).
 
 **Release 1.0** is commit 9ddad31. Its database is that of run
 `r20`, which `make signoff RUN=r20 NUM_CORES=10` built in one piece from a
-clean checkout of commit 68c96f7 in 2 h 21 min here. The whole sign-off of
-it ended **SIGNOFF PASS** (29 checks passed; `frozen`, `antenna`, `levels`,
-`faults` and `record` had nothing to judge), and so did the release bars:
-`signoff run signoff/pdma.toml -D run=r20 -D variant=eco -j 5 --release`
-ended **SIGNOFF PASS**, 30 checks passed, `record` among them with the 28
-figures of `runs/signoff.csv`. No sign-off item of `pdma` is listed in
-`signoff/pending`. Run `r22`, `make signoff` in one piece from a clean
-checkout of commit 3f05eaa, built it again with the same netlist and SPEF
-sums and ended SIGNOFF PASS (29 checks). Two of the specification's targets are still missed
-after three attempts each and stand there as the project's own rows, so the
-release stands with them as listed misses: `host_clk` insertion and the
-shortest `host_clk` phase at the ports at gate level. The target `make
-signoff` ends with an error for that reason, from `rate-switch-gate`, after
-every other step has passed. The analysis tables under `runs/` (rate mux
-paths, port slack by edge, pins by edge, power by SRAM) and the hand-off
-views come from the same database (`make analyses RUN=r20 VARIANT=eco`,
-`make views RUN=r20 VARIANT=eco`).
-
-Run `r18`, `make signoff` in one piece at commit 6746707, ended **SIGNOFF
-FAIL** on one allocator enable net that the ECO route had laid anew (review
-row R39); commit 8ca5f7f keeps such long nets as routed, and runs `r19` and
-`r20` pass with it. Run `r21`, `make signoff` in one piece at commit
-e6e8f9b with the trunk carrying the clock inverted, raised the shortest
-phase at gate level to 464.1 ps but ended **SIGNOFF FAIL** on setup
-(-38.5 ps), one slew pin and shift hold (-4.2 ps at FF), so that change is
-not in the flow (run record "Duty-cycle distortion of the forwarded
-clocks, and an inverted trunk").
+clean checkout of commit 68c96f7 in 2 h 21 min here, and which passed the
+release bars (`--release`, **SIGNOFF PASS**, 30 checks passed). Run `r22`,
+`make signoff` in one piece from a clean checkout of commit 3f05eaa, built
+it again with the same netlist and SPEF sums and ended SIGNOFF PASS.
 
 Closed: the specification, the interface specification, the integration
 notes and the review record; the Murphi models, with the allocator as built;
-the whole RTL at full size, with two changes after freeze; the
-self-checking testbench with 12 runs, which pass on the RTL and on the
-synthesized and routed netlists; constraints for the three modes; the flow
-to GDS with its own floorplan, pin, power-grid, scan swap, stitch and
-ordering, clock tree, route and ECO scripts; setup and hold in every mode at
-every corner; slew at every corner; routing and DRC; the `rtl` check, with
-register names kept through synthesis; static IR drop; LVS; the scan shift
-simulation and the four-state reset check; the hand-off views; the CI path;
-`make signoff` in one piece from a clean checkout (runs `r20` and `r22`);
-release 1.0 under sign-off's release bars. For release 1.1: the failing
-test of the stale read at full size, which fails on release 1.0's RTL and
-netlist; the fix as a patch of a copy, with the allocator model's fix and a
-review row; eight counterexample runs of the protocol models, each with a
-fault that fails it; the layout ECO with no placed cell moved; its whole
-sign-off and the release bars; its views, with early and late models and forwarded
-clock arcs; scan shift, the four-state reset check, the clock and duty-cycle
-reports and the gate-level rate switch on its database.
+the whole RTL at full size, with six changes after freeze; the
+self-checking testbench with 12 runs, which pass on the RTL; constraints
+for the three modes; the flow to GDS with its own floorplan, pin,
+power-grid, scan swap, stitch and ordering, clock tree, route and ECO
+scripts; the scan shift simulation and the four-state reset check; the CI
+path; releases 1.0 and 1.1 under sign-off's release bars. For release 1.2:
+the three port faults of release 1.1 fixed in the sources, each with a test
+that fails on release 1.1's RTL and passes now and a sign-off fault that
+takes the fix out again; `make report-clock` and `make report-duty` failing
+on a missed target, with `make report-clock-cases`; the documents' figures
+and rules that the interface review found false or missing; a floorplan at
+53% of the current synthesized area; the views rules of release 1.1 for the
+current release.
 
 Open:
 
-* `host_clk` insertion, 374.0 ps against 350 ps after three attempts
-  (368.7 ps on run `r18`, 373.6 ps on run `r17`, 357.4 ps on run
-  `release`, 408.0 ps on run `fix`). The ECO routes the trunk and fishbone
-  nets again, and the router puts jogs to minimum-width M5 into them, which
-  made the taps about 10 ps later on run `r17` than on run `r16`.
-* The shortest `host_clk` phase at the ports with SDF delays, 443.5 ps
-  against 470 ps, from duty-cycle distortion along the tree (467.5 ps
-  already at the rate mux output at SS). Three arrangements of a trunk that
-  carries the clock inverted took it to between 461.6 and 466.6 ps at the
-  tree step and, through the whole flow, to 466.7 ps at SS and 464.1 ps at FF
-  (run `r21`), but the distortion scales unlike at SS and FF, so none meets
-  both corners, and run `r21` failed sign-off.
-* Functional ECO 1: `make eco1` has not run in one piece from a clean
-  checkout. Release 1.1's database was built by its stages one by one at 4
-  threads with the committed scripts, on run `r20`'s database (run record
-  "Functional ECO 1 on release 1.0's layout"); the spacing stage ran on a
-  copy of the database after the shift hold stage, and the shift hold
-  stage run again after it swapped nothing, where `make eco1` now runs the
-  spacing stage first. Clean-checkout runs of `make eco1` were started four
-  times and stopped: three held scripts that were changed after them (one
-  without the spacing stage, which had reached the shift hold stage's
-  report after 69 minutes), and the last, at commit 4b98aaf, would not have
-  ended before this status was written and was stopped in its repair stage. `host_clk` insertion at the
-  fast rate reads 374.1 ps on it, 0.1 ps above release 1.0's listed 374.0
-  ps, with the clock tree's cells and wires unchanged; the coupling of the
-  new wires was not traced to a clock net.
+* Release 1.2's layout and sign-off. Run `r24` fails setup, hold and slew
+  (above). The next step is the ECO of commit 05ac49a on run `r24`'s routed
+  database (`make eco RUN=r24`) or a fresh `make signoff` from a clean
+  checkout, and the whole sign-off of the result with `--record`.
+* `host_clk` insertion, 383.3 / 380.7 ps on run `r24` against 350 ps (374.0
+  ps on run `r20`) after three attempts. The ECO routes the trunk and
+  fishbone nets again, and the router puts jogs to minimum-width M5 into
+  them.
+* The shortest `host_clk` phase at the ports with SDF delays, 444.3 ps at
+  SS and 457.0 ps at FF on run `r24` (443.5 and 457.3 ps on run `r20`)
+  against 470 ps, from duty-cycle distortion along the tree. A trunk that
+  carries the clock inverted reached 464.1 ps on run `r21` and failed
+  sign-off.
+* A post or a return of a block can wait without limit behind packets that
+  hold a ring memory (Known weaknesses).
 
 ## Release 1.2
 
@@ -184,9 +155,6 @@ new layout"). What changed from release 1.1:
   figures (R51);
 * the core is three sites wider (332.964 um), since the fixes took the
   synthesized area over 53% of the old core;
-* the ECO sizes the driver of a net longer than 40 um for slew only over
-  the limit itself and keeps such nets out of buffering and setup repair,
-  after run `r23` failed sign-off on one such net that it had rerouted;
 * the views hold an early and a late timing model per mode and corner, as
   release 1.1's did.
 
@@ -276,12 +244,11 @@ failing test as its reason:
 | item | value |
 |---|---|
 | `NUM_ENGINES` | 8 |
-| synthesized cells and area (plain flip-flops, with the 8 SRAMs, names kept) | 69,174 cells, 14,619.5 um2 |
-| core | 332.802 x 82.89 um, 27,586.0 um2 (307 rows, 6,163 sites) |
-| die | 337.122 x 87.21 um, 29,400.4 um2 (goal at most 29,500) |
-| starting utilization | 52.995% |
-| scan chains | 16 of 971 or 972 flip-flops, 1 lockup latch, ordered by clock leaf after the tree |
-| instances after routing (`make report-clock`, run `r19` after its ECO) | 78,769 |
+| synthesized cells and area (plain flip-flops, with the 8 SRAMs, names kept) | 69,154 cells, 14,625.6 um2 |
+| core | 332.964 x 82.89 um, 27,599.4 um2 (307 rows, 6,166 sites) |
+| die | 337.284 x 87.21 um, 29,414.5 um2 (goal at most 29,500) |
+| starting utilization | 52.993% |
+| scan chains | 16 of 973 or 974 flip-flops, 1 lockup latch, ordered by clock leaf after the tree |
 
 The outline is the narrowest 307-row core on the site grid at which the
 synthesized area stays within the specification's 53% (specification, Area
@@ -398,7 +365,7 @@ and outline).
 
 ## Hand-off views
 
-`make views RUN=r23 VARIANT=eco` writes the block's views into
+`make views RUN=r24 VARIANT=eco` writes the block's views into
 `build/views`, and `make views-update` copies those that are committed into
 `views/`: the LEF abstract, the pin order, the constraints of each mode, and
 for the fast and slow modes at SS, TT and FF a late and an early Liberty
@@ -411,7 +378,8 @@ the block by `tests/views/check_model.tcl` and timed in a small parent by
 commit, and `views/checksums.txt` gives their SHA-256; the GDS view has the
 flow's dates cleared, so its sum repeats on a rebuild of the same layout.
 Sign-off's `rebuilt` check compares the committed views with those it finds
-built. The models carry no OCV. The constraints source the sign-off
+built. The committed views are those of run `r24`, whose layout has not
+passed sign-off; release 1.1's are in `views/eco1/` at commit 54c8390. The models carry no OCV. The constraints source the sign-off
 command's own `sdc.tcl`, which a parent needs too. Integration is described
 in the integration notes (doc/integration.rst).
 
