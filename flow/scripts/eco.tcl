@@ -169,49 +169,6 @@ source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
 source $::env(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
 global_route -congestion_iterations 30
 
-# Long nets
-# A net whose pins span more than 40 um (half-perimeter) keeps its wires in
-# the ECO route, unless a cell on it is resized or a buffer splits it: the
-# route then lays it anew, on lower layers and in a longer tree. On run r23
-# slew sizing took the driver of u_rx.start, an enable net to 15 clock gates
-# across the strip, from INVx2 to INVx3 for a pin over 90% of the limit. The
-# net was routed again, its slew at the gates went from 268 to 563 ps, and
-# sign-off failed slew and setup on it. A long net that keeps its wires has
-# in this session the slew that sign-off reads, so its driver is sized for
-# slew only over the limit itself, and long nets and their drivers are kept
-# as they are through buffering and setup repair.
-set long_net_um 40.0
-set long_nets {}
-set long_drivers {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 2} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-    if {[$iterm isOutputSignal]} {
-      set driver [[$iterm getInst] getName]
-    }
-  }
-  if {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
-      - [tcl::mathfunc::min {*}$ys]) > $long_net_um * $dbu} {
-    lappend long_nets [$net getName]
-    if {$driver ne ""} {
-      lappend long_drivers $driver
-    }
-  }
-}
-set long_drivers [lsort -unique $long_drivers]
-set long_driver_set [dict create]
-foreach name $long_drivers {
-  dict set long_driver_set $name 1
-}
-
 # Slew: the driver of every pin over 90% of the 320 ps limit at either
 # corner moves one size up its family and threshold flavour, a round at a
 # time, for at most four rounds.
@@ -286,7 +243,6 @@ for {set round 1} {$round <= 4} {incr round} {
   if {![llength $violators]} {
     break
   }
-  set over_limit [slew_violators 320]
   set drivers {}
   foreach name $violators {
     set pin [get_pins -quiet $name]
@@ -295,11 +251,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] == 1} {
-      set driver_name [get_full_name [get_cells -of_objects $driver]]
-      if {[dict exists $long_driver_set $driver_name] && $name ni $over_limit} {
-        continue
-      }
-      lappend drivers $driver_name
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
     }
   }
   set changed 0
@@ -323,15 +275,6 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "slew: $upsized drivers upsized, [llength [slew_violators 288]] pins left over 288 ps, [llength [slew_violators 320]] over 320 ps"
 report_state "after slew sizing"
 
-# Long nets and their drivers are kept through buffering and setup repair.
-foreach name $long_nets {
-  [$block findNet $name] setDoNotTouch 1
-}
-foreach name $long_drivers {
-  [$block findInst $name] setDoNotTouch 1
-}
-puts "long nets: [llength $long_nets] nets over $long_net_um um, [llength $long_drivers] drivers"
-
 # What sizing could not bring under the limit itself is buffered.
 repair_design -slew_margin 0 -cap_margin 0
 report_state "after repair_design"
@@ -340,15 +283,6 @@ report_state "after repair_design"
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_pin_swap -skip_buffer_removal
 report_state "after setup repair"
-
-# Hold repair needs the long nets back: it fails (RSZ-3009) where a buffer
-# would go before the loads of a net it may not touch.
-foreach name $long_nets {
-  [$block findNet $name] setDoNotTouch 0
-}
-foreach name $long_drivers {
-  [$block findInst $name] setDoNotTouch 0
-}
 
 # Hold
 repair_timing -hold -hold_margin 8 -max_buffer_percent 2
