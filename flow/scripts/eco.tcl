@@ -237,13 +237,67 @@ proc next_size {name} {
   return [lindex $best 1]
 }
 
+# Long nets
+# A net whose pins span more than 40 um (half-perimeter) is laid anew by the
+# ECO route once a cell on it changes footprint, on lower layers and in a
+# longer tree: on run r23 slew sizing took the driver of u_rx.start from
+# INVx2 to INVx3 for a pin at 90% of the limit, and the rerouted net's slew
+# went from 268 to 563 ps; on run r24 (commit 286d1d8) it took _113234_, the
+# enable of 12 clock gates, from OR3x2 to OR3x4, and its gates read 361 ps and
+# -65 ps of setup at sign-off. Such a driver therefore takes the fastest
+# threshold flavour of its own size first, which keeps its footprint and its
+# wires, and moves up a size only for a pin over the limit itself.
+proc long_net_drivers {block dbu} {
+  set drivers [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {$driver ne "" && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) > 40.0 * $dbu} {
+      dict set drivers $driver 1
+    }
+  }
+  return $drivers
+}
+set long_drivers [long_net_drivers $block $dbu]
+puts "slew: [dict size $long_drivers] drivers of nets over 40 um"
+
+# The fastest flavour (SL) of the same size, when it is another master with
+# the same footprint
+proc fastest_flavour {name} {
+  lassign [drive_of $name] family drive vt
+  if {$family eq "" || $vt eq "SL"} {
+    return {}
+  }
+  set candidate [regsub {_ASAP7_75t_(R|L)$} $name _ASAP7_75t_SL]
+  if {[[ord::get_db] findMaster $candidate] eq "NULL" || [dont_use $candidate $name]
+      || ![eco_same_footprint $name $candidate]} {
+    return {}
+  }
+  return $candidate
+}
+
 set upsized 0
+set faster 0
 for {set round 1} {$round <= 4} {incr round} {
   set violators [slew_violators 288]
   if {![llength $violators]} {
     break
   }
-  set drivers {}
+  set over_limit [slew_violators 320]
+  set drivers [dict create]
   foreach name $violators {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
@@ -251,28 +305,46 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] == 1} {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      set driver_name [get_full_name [get_cells -of_objects $driver]]
+      if {$name in $over_limit} {
+        dict set drivers $driver_name 1
+      } elseif {![dict exists $drivers $driver_name]} {
+        dict set drivers $driver_name 0
+      }
     }
   }
   set changed 0
-  foreach name [lsort -unique $drivers] {
+  dict for {name over} $drivers {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
+    if {[dict exists $long_drivers $name]} {
+      set flavour [fastest_flavour $master]
+      if {$flavour ne ""} {
+        replace_cell [get_cells $name] $flavour
+        incr faster
+        incr changed
+        continue
+      }
+      if {!$over} {
+        continue
+      }
+    }
     set larger [next_size $master]
     if {$larger eq ""} {
       puts "slew: $name ($master) has no larger size"
       continue
     }
     replace_cell [get_cells $name] $larger
+    incr upsized
     incr changed
   }
-  incr upsized $changed
-  puts "slew round $round: [llength $violators] pins over 288 ps, $changed drivers upsized"
+  puts "slew round $round: [llength $violators] pins over 288 ps, $changed drivers changed"
   if {!$changed} {
     break
   }
 }
-puts "slew: $upsized drivers upsized, [llength [slew_violators 288]] pins left over 288 ps, [llength [slew_violators 320]] over 320 ps"
+puts "slew: $faster drivers of long nets made SL, $upsized drivers upsized"
+puts "slew: [llength [slew_violators 288]] pins left over 288 ps, [llength [slew_violators 320]] over 320 ps"
 report_state "after slew sizing"
 
 # What sizing could not bring under the limit itself is buffered.
@@ -285,7 +357,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate
 report_state "after setup repair"
 
 # Hold
-repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+# The margin covers what the ECO route moves: it lays the trunk and fishbone
+# nets anew (eco_route.tcl), which moved the west half's clock some
+# picoseconds against the east half's, and on run r24 (commit 286d1d8) an
+# east-to-west scan path that read +8 ps here read -5.9 ps at FF at sign-off.
+repair_timing -hold -hold_margin 16 -max_buffer_percent 2
 report_state "after hold repair"
 
 # Placement of new and resized cells

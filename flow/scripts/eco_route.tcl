@@ -22,6 +22,7 @@ foreach net [$block getNets] {
   }
 }
 set flavour_only 0
+set flavour_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $::eco_before $name]} {
@@ -32,6 +33,7 @@ foreach inst [$block getInsts] {
       }
       if {[eco_same_footprint $master [[$inst getMaster] getName]]} {
         incr flavour_only
+        lappend flavour_cells [list $name $master [[$inst getMaster] getName]]
         continue
       }
     }
@@ -167,6 +169,28 @@ proc unroute {names} {
 }
 puts "eco route: [dict size $touched] nets touched, [unroute [dict keys $touched]] wires removed"
 
+# Threshold flavour changes are out of the route
+# The router takes a cell whose master changed as a new cell and may lay its
+# nets anew, though the flavours share every pin shape: on run r24 (commit
+# 286d1d8) the 21-pin net9697, untouched but for a sink that went from the R
+# to the SL flavour, came out of the ECO route with 30.3 fF grown to 40.2 fF
+# and pins over the slew limit, in both of the run's ECOs. Such cells
+# therefore take their routed masters back for the route and their new
+# flavours after it, on wires that are then exactly the routed ones.
+proc set_masters {cells column} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach cell $cells {
+    set inst [$block findInst [lindex $cell 0]]
+    set master [$db findMaster [lindex $cell $column]]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+      error "eco route: cannot give [lindex $cell 0] the master [lindex $cell $column]"
+    }
+  }
+}
+set_masters $flavour_cells 1
+puts "eco route: [llength $flavour_cells] cells routed with their routed masters"
+
 # Global route of the nets without wires, for guides
 source $::env(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
 proc eco_global_route {label} {
@@ -281,6 +305,8 @@ while {$count > 0} {
   lassign [violation_nets $report] count names
 }
 puts "eco route: no violations after $round cleanup rounds"
+set_masters $flavour_cells 2
+puts "eco route: [llength $flavour_cells] cells given their new flavours again"
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
