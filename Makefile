@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci synth floorplan place cts route finish eco eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock report-duty $(addprefix check-mode-,$(MODES))
+.PHONY: ci synth floorplan place cts route finish eco eco2 eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock report-duty $(addprefix check-mode-,$(MODES))
 
 synth floorplan place cts route finish:
 	$(ORFS) $@
@@ -98,6 +98,12 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/pdma/$(ECO_VARIANT)
 # (flow/analyses.mk), since sign-off times shift through the clock gates as
 # those do.
 ECO_LIBERTY = build/analyses/liberty
+# The second pass keeps the clock tree's wires (eco_route.tcl) and the sizes
+# of long nets' drivers (eco.tcl).
+ECO_KEEP_CLOCK_WIRES ?= 0
+ECO_KEEP_LONG_DRIVERS ?= 0
+ECO_ENV = ECO_LIBERTY=$(abspath $(ECO_LIBERTY)) ECO_KEEP_CLOCK_WIRES=$(ECO_KEEP_CLOCK_WIRES) \
+	ECO_KEEP_LONG_DRIVERS=$(ECO_KEEP_LONG_DRIVERS)
 eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_INPUT)/6_final.odb $(ECO_RESULTS)/eco_input.odb
@@ -108,18 +114,26 @@ eco:
 	  $(ECO_RESULTS)/eco_shift_placed.odb $(ECO_RESULTS)/eco_before.tcl
 	$(MAKE) $(ECO_LIBERTY)/views.done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_LIBERTY=$(abspath $(ECO_LIBERTY))
+	  $(ECO_ENV)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift \
-	  ECO_LIBERTY=$(abspath $(ECO_LIBERTY))
+	  $(ECO_ENV)
 	$(MAKE) eco-route
 
 eco-route:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
 	$(MAKE) $(ECO_LIBERTY)/views.done
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/scripts/eco_route_run.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-	  ECO_LIBERTY=$(abspath $(ECO_LIBERTY))
+	  $(ECO_ENV)
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# Second ECO pass, on the routed result of the first: it reads the
+# extraction of the first pass's route, which is the one sign-off reads, and
+# repairs what that route moved (run r24: setup -4.1 ps, hold -1.1 ps, 14 pins
+# over the slew limit on one rerouted net). It keeps the clock tree's wires,
+# which the first pass lays anew.
+eco2:
+	$(MAKE) eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_KEEP_CLOCK_WIRES=1 ECO_KEEP_LONG_DRIVERS=1
 
 # Fast-mode slack of the placed database, into the run's logs
 report-place:
@@ -169,10 +183,10 @@ report-duty:
 # project's own checks and the analyses, outside CI. Every check runs, and
 # the target fails if any of them failed. SIGNOFF_VARIANT=base signs off the
 # routed database without the ECO.
-SIGNOFF_VARIANT ?= eco
+SIGNOFF_VARIANT ?= eco2
 signoff:
 	$(ORFS) finish
-	if [ "$(SIGNOFF_VARIANT)" = eco ]; then $(MAKE) eco; fi
+	if [ "$(SIGNOFF_VARIANT)" = eco2 ]; then $(MAKE) eco && $(MAKE) eco2; fi
 	status=0; \
 	$(MAKE) -j6 views VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=2 || status=1; \
 	$(MAKE) views-update VARIANT=$(SIGNOFF_VARIANT) || status=1; \

@@ -291,6 +291,7 @@ proc fastest_flavour {name} {
 
 set upsized 0
 set faster 0
+set slew_sized [dict create]
 for {set round 1} {$round <= 4} {incr round} {
   set violators [slew_violators 288]
   if {![llength $violators]} {
@@ -335,6 +336,7 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     replace_cell [get_cells $name] $larger
+    dict set slew_sized $name 1
     incr upsized
     incr changed
   }
@@ -356,12 +358,48 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate
   -skip_pin_swap -skip_buffer_removal
 report_state "after setup repair"
 
+# A long net's driver that setup repair moved to another size goes back to its
+# size, in the SL flavour, and setup repair runs again with such drivers kept:
+# on run r24 setup repair took _113234_ from OR3x2 to OR3x4 for its own
+# enable path, and the rerouted net came out of the ECO route 5.5 fF heavier
+# and over the slew limit. Drivers that slew sizing moved are left as they
+# are. The first pass (variant eco) runs without this rule, as run r24's did;
+# the second pass (variant eco2, ECO_KEEP_LONG_DRIVERS=1) runs with it.
+set kept_drivers {}
+set keep_long_drivers [expr {[info exists ::env(ECO_KEEP_LONG_DRIVERS)] && $::env(ECO_KEEP_LONG_DRIVERS)}]
+dict for {name flag} [expr {$keep_long_drivers ? $long_drivers : {}}] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![dict exists $before $name] || [dict exists $slew_sized $name]} {
+    continue
+  }
+  set master [lindex [dict get $before $name] 0]
+  set now [[$inst getMaster] getName]
+  if {$now eq $master || [eco_same_footprint $master $now]} {
+    continue
+  }
+  set back [fastest_flavour $master]
+  if {$back eq ""} {
+    set back $master
+  }
+  replace_cell [get_cells $name] $back
+  $inst setDoNotTouch 1
+  lappend kept_drivers $name
+}
+puts "setup: [llength $kept_drivers] drivers of long nets taken back to their size: $kept_drivers"
+if {[llength $kept_drivers]} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -skip_buffer_removal
+  foreach name $kept_drivers {
+    [$block findInst $name] setDoNotTouch 0
+  }
+  report_state "after setup repair with long nets' drivers kept"
+}
+
 # Hold
-# The margin covers what the ECO route moves: it lays the trunk and fishbone
-# nets anew (eco_route.tcl), which moved the west half's clock some
-# picoseconds against the east half's, and on run r24 (commit 286d1d8) an
-# east-to-west scan path that read +8 ps here read -5.9 ps at FF at sign-off.
-repair_timing -hold -hold_margin 16 -max_buffer_percent 2
+# A margin of 16 ps found 6,344 endpoints and stopped at the buffer limit
+# (RSZ-0060) on run r24. The second ECO pass (variant eco2) repairs what the
+# ECO route moves, on the routed result.
+repair_timing -hold -hold_margin 8 -max_buffer_percent 2
 report_state "after hold repair"
 
 # Placement of new and resized cells

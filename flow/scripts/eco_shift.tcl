@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-repair_timing -hold -hold_margin 16 -max_buffer_percent 1
+repair_timing -hold -hold_margin 8 -max_buffer_percent 1
 report_hold "after hold repair"
 
 # Forwarded clock ports
