@@ -176,7 +176,11 @@ puts "eco route: [dict size $touched] nets touched, [unroute [dict keys $touched
 # to the SL flavour, came out of the ECO route with 30.3 fF grown to 40.2 fF
 # and pins over the slew limit, in both of the run's ECOs. Such cells
 # therefore take their routed masters back for the route and their new
-# flavours after it, on wires that are then exactly the routed ones.
+# flavours after it. This did not keep such nets as routed: in the next ECO
+# of run r24 (commit bf46081) net12331, whose only change was a sink's
+# flavour, still grew from 23.2 to 32.7 fF, so the router also lays anew
+# nets beside the ones it routes; the second ECO pass (make eco2) repairs
+# what that moves.
 proc set_masters {cells column} {
   set db [ord::get_db]
   set block [ord::get_db_block]
