@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci synth floorplan place cts route finish eco eco2 eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock report-duty $(addprefix check-mode-,$(MODES))
+.PHONY: ci synth floorplan place cts route finish eco eco2 eco3 eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock report-duty $(addprefix check-mode-,$(MODES))
 
 synth floorplan place cts route finish:
 	$(ORFS) $@
@@ -135,6 +135,24 @@ eco-route:
 eco2:
 	$(MAKE) eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_KEEP_CLOCK_WIRES=1 ECO_KEEP_LONG_DRIVERS=1
 
+# Threshold flavour pass on the routed result of the second pass (variant
+# eco3): setup paths under 3 ps get SL cells, with no routing
+# (flow/scripts/eco_flavour.tcl). On run r24 the second pass's route left
+# -10.6 ps of setup on three clock gate enables.
+FLAVOUR_INPUT = $(FLOW_WORK)/results/asap7/pdma/eco2
+FLAVOUR_RESULTS = $(FLOW_WORK)/results/asap7/pdma/eco3
+eco3:
+	mkdir -p $(FLAVOUR_RESULTS)
+	cp $(FLAVOUR_INPUT)/6_final.odb $(FLAVOUR_RESULTS)/eco_input.odb
+	cp $(FLAVOUR_INPUT)/6_final.spef $(FLAVOUR_RESULTS)/eco_input.spef
+	cp $(firstword $(wildcard $(FLAVOUR_INPUT)/6_final.sdc) $(FLAVOUR_INPUT)/6_1_fill.sdc) $(FLAVOUR_RESULTS)/6_1_fill.sdc
+	cp $(FLAVOUR_INPUT)/scan_chains.txt $(FLAVOUR_RESULTS)/scan_chains.txt
+	rm -f $(FLAVOUR_RESULTS)/6_1_fill.odb
+	$(MAKE) $(ECO_LIBERTY)/views.done
+	$(ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=flow/scripts/eco_flavour.tcl RUN_LOG_NAME_STEM=6_0_eco_flavour $(ECO_ENV)
+	test -f $(FLAVOUR_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
+
 # Fast-mode slack of the placed database, into the run's logs
 report-place:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
@@ -183,10 +201,10 @@ report-duty:
 # project's own checks and the analyses, outside CI. Every check runs, and
 # the target fails if any of them failed. SIGNOFF_VARIANT=base signs off the
 # routed database without the ECO.
-SIGNOFF_VARIANT ?= eco2
+SIGNOFF_VARIANT ?= eco3
 signoff:
 	$(ORFS) finish
-	if [ "$(SIGNOFF_VARIANT)" = eco2 ]; then $(MAKE) eco && $(MAKE) eco2; fi
+	if [ "$(SIGNOFF_VARIANT)" = eco3 ]; then $(MAKE) eco && $(MAKE) eco2 && $(MAKE) eco3; fi
 	status=0; \
 	$(MAKE) -j6 views VARIANT=$(SIGNOFF_VARIANT) NUM_CORES=2 || status=1; \
 	$(MAKE) views-update VARIANT=$(SIGNOFF_VARIANT) || status=1; \
