@@ -341,7 +341,7 @@ and the drop of the chip's grid down to the M7 pins adds to it.
 Hand-off views
 --------------
 
-``make views RUN=r24 VARIANT=eco`` builds the views of the final database into
+``make views RUN=r24 VARIANT=eco3`` builds the views of the final database into
 ``build/views``, and ``make views-update`` copies those that are committed
 into ``views/``: the abstract, the pin order, the constraints of each mode,
 a pair of timing models for each mode and corner, and the sums of the

@@ -181,10 +181,11 @@ with the flow's extraction and 563 ps on the ECO's. The ECO's slew sizing,
 which sizes the driver of every pin over 90% of the limit, took its driver
 ``_079480_`` from INVx2 to INVx3. The larger cell moved, so the ECO route
 laid the whole net anew, the case that review row R39 keeps long nets out
-of. The ECO now sizes the driver of a net whose pins span more than 40 um
-only for a pin over the limit itself, since such a net keeps its wires and
-its slew in the session is the one that sign-off reads, and it keeps those
-nets and drivers out of buffering and setup repair. On run ``r23``'s
+of. Commit d350c32 then made the ECO size the driver of a net whose pins
+span more than 40 um only for a pin over the limit itself, on the premise
+that such a net keeps its wires and its slew in the session is the one that
+sign-off reads, and kept those nets and drivers out of buffering and setup
+repair (run ``r24`` below shows the premise false). On run ``r23``'s
 routed database that session sized 6 drivers instead of 20, left no pin over
 320 ps and reached the same setup (+10.1 ps); its route was stopped, so the
 change was not judged by sign-off there.
@@ -242,11 +243,13 @@ equiv, parasitics, corners and coverage passed; the other checks had not
 ended when this record was written. ``rtl`` passed on the routed database
 before the ECO (446 s, 3 of 50,315 points on random cycles).
 
-The slew pins are on long nets whose drivers the long-net rule kept from
-sizing because the session read them between 288 and 320 ps: the premise
-that a long net's session slew is the one sign-off reads does not hold, so
-commit 05ac49a takes the rule back. The setup and hold paths were not
-traced. The project's own scripts on the ECO's database gave:
+The slew pins are on net9697, a 21-pin net whose cells the ECO had not
+touched but for one sink's threshold flavour: its ECO route laid it anew,
+from 30.3 to 40.4 fF, so the ECO session had read it with the old wires.
+The premise of the long-net rule does not hold, and commit 286d1d8 takes it
+out (commit 05ac49a's message said so, but that commit did not carry the
+change). The project's own scripts on the ECO's database gave:
+The project's own scripts on the ECO's database gave:
 
 ==================================  ==========================================
 script                              result
@@ -259,6 +262,98 @@ script                              result
 ``make rate-switch-gate``           444.3 ps low at SS, 457.0 ps at FF (fails)
 ==================================  ==========================================
 
-Not run or not ended: the rest of the sign-off of run ``r24``, its
-analyses, and any ECO of run ``r23`` or ``r24`` with the ECO of commit
-05ac49a. Release 1.2 is therefore not signed off.
+The rest of that sign-off and its analyses were not run; the database was
+taken through the ECO again, below.
+
+The ECO of run r24 in three passes
+----------------------------------
+
+Run ``r24``'s routed database (variant ``base``) went through the ECO again
+at 10 threads, with sign-off's ``parasitics``, ``electrical`` and ``slack``
+checks (``signoff run --only``) on each result. Every figure below is
+sign-off's unless it is marked as the session's.
+
+=================================  ===========================================
+ECO (commit)                       result
+=================================  ===========================================
+ECO of runs r19 to r22 (286d1d8)   setup -65.3 ps into ``_116129__tap6_0/ENA``
+                                   (19 endpoints), hold -5.9 ps at FF (27
+                                   endpoints), 16 slew pins up to 361.6 ps
+long-net drivers SL first, hold    the session stopped at the buffer limit
+margin 16 ps (c9a4184)             (RSZ-0060): 6,344 hold endpoints under 16 ps
+pass 1, hold margin 8 ps           setup -4.1 ps (3 endpoints), hold -1.1 ps
+(bf46081, variant ``eco``)         at FF (1 endpoint, ring memory 3 write
+                                   data), 14 slew pins up to 405.5 ps, all on
+                                   net12331
+pass 2 (``make eco2``, variant     slew passed, hold +2.6 ps, setup -10.6 ps
+``eco2``)                          into ``_116128__tap6_0/ENA`` (3 endpoints)
+pass 3 (``make eco3``, variant     see the sign-off below
+``eco3``, 3f44ff4)
+=================================  ===========================================
+
+What each pass read and changed:
+
+* The ECO of commit 286d1d8 sized the driver of every pin over 90% of the
+  slew limit. It took ``_113234_``, the enable of 12 clock gate copies,
+  from OR3x2 to OR3x4; the larger cell has another footprint, so the ECO
+  route laid the whole net anew (43.0 to 49.9 fF) and its gates read
+  361.6 ps and -65.3 ps of setup: run ``r23``'s case again. Nets that the
+  ECO had not touched were laid anew too: net9697 (30.3 to 40.2 fF) and
+  net10042, each with a sink whose threshold flavour changed, and the
+  trunk and fishbone nets, which every ECO route lays anew. The hold miss
+  is an east-to-west scan path (``u_rx.u_builder.wr_data[153]`` to
+  ``[259]/SI``) that the session read at +8 ps.
+* Pass 1 (commit c9a4184, with the hold margin of 8 ps again in bf46081):
+  a long net's driver takes the SL flavour of its size for slew before any
+  size change, and changes size only for a pin over the limit itself (15
+  drivers made SL, none upsized); the route gives flavour-changed cells
+  their routed masters back while it routes. Session: setup -13.6 to +11.7
+  ps, hold -7.0 to +8.0 ps, shift hold +2.2 to +5.8 ps, 60 and 96 hold
+  buffers, 504 nets touched. Its route still laid nets anew: net12331,
+  whose only change was a sink's flavour, grew from 23.2 to 32.7 fF and its
+  19 sinks read up to 405.5 ps, so the route also lays anew nets beside the
+  ones it routes; and setup repair took ``_113234_`` to OR3x4 again.
+* Pass 2 runs the same ECO on pass 1's routed result and its extraction,
+  which is the one sign-off reads: the session read -4.1 ps and -1.1 ps, as
+  sign-off did. It keeps the clock tree's wires (``ECO_KEEP_CLOCK_WIRES``,
+  as functional ECO 1 did) and takes long nets' drivers that setup repair
+  resizes back to their size (none was). Session: setup +11.3 ps, hold
+  +8.0 ps (113 and 102 hold buffers), 3 drivers upsized for slew over the
+  limit, 495 nets touched and 137 wires removed, no trunk net routed again.
+  Its route left -10.6 ps on three enables of clock gates.
+* Pass 3 (``flow/scripts/eco_flavour.tcl``) routes nothing: on pass 2's
+  routed result and its extraction, the data cells of each setup path under
+  3 ps take the SL flavour, swapped in the database, and the extraction is
+  read again after each round. A first version used the resizer's
+  ``replace_cell``, which drops a changed cell's parasitics, and read up to
+  -1.2 ns on wire load models. Session: 10 cells made SL in one round,
+  setup -10.6 to +14.4 ps, hold unchanged.
+
+The whole sign-off of pass 3's database (``signoff run signoff/pdma.toml -D
+run=r24 -D variant=eco3 -j 10 --record``, the steps of ``make signoff`` after
+the ECO, run by hand on the database above) ended::
+
+  FAIL  routing      4 of 5 items passed
+        fail rules/Metal_Spacing/M6: 2 in .../routing/violations.txt:
+        host_trunk_1_clk and net12331 at 130.880 43.456 um,
+        host_trunk_centre_clk and net10114 at 122.076 44.192 um
+  SIGNOFF FAIL pdma (not signed off): 29 passed; failed: routing
+
+Every other check passed: slack (setup +14.4 ps fast at SS, hold +2.6 ps),
+electrical, lvs, equiv, rtl, drc, ir, power (76.76 mW), gatesim (24 of 24),
+bench (18 of 18), coverage, mutants, faults (12 of 12), clocks, sdc and the
+rest; ``runs/signoff.csv`` holds its figures. The two markers are M6
+spacing between a kept trunk wire (three times the minimum width) and a
+net that pass 2 routed beside it: run ``r16``'s case, which the ECO route
+avoids by routing the trunk again and which ``ECO_KEEP_CLOCK_WIRES`` brings
+back, as functional ECO 1's route did before its spacing stage. Release 1.2 is therefore not signed
+off. Not tried: routing those two nets again away from the trunk (the
+spacing stage of functional ECO 1), or keeping pass 2's new wires off M6
+and M7.
+
+The project's own scripts on pass 3's database: ``make reset-xcheck`` and
+``make scan-shift`` passed; ``make report-clock``: skew 65.8 / 65.8 ps,
+SLVT 6.4%, insertion 378.1 / 375.4 ps (MISS, exit status 2); ``make
+report-duty``: shortest phase 443.91 ps at SS, 455.64 ps at FF (MISS).
+``make rate-switch-gate`` and ``make analyses`` on it had not ended when
+this record was written.

@@ -126,6 +126,9 @@ r23, ECO        8           make signoff in one     -93.9     -0.68       +8.0  
 r24, ECO        8           make signoff, route     -66.8     -0.45       -9.8     0         0 / 0  core 332.964 um, 52.993%;
                             again after OOM                                                         long-net ECO rule; SIGNOFF
                                                                                                     FAIL: slack, 14 slew pins
+r24, eco3       8           ECO in three passes     +14.4     0           +2.6     0         0 / 2  two M6 spacing markers at the
+                                                                                                    kept trunk; SIGNOFF FAIL:
+                                                                                                    routing only
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock

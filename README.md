@@ -11,26 +11,25 @@ buffer. The block is implemented flat in ASAP7 at 1.0625 GHz (SS, 0.63 V,
 
 ![Routed layout of pdma, run r24](doc/pictures/pdma_routed.png)
 
-Routed layout of run `r24` after its ECO (`make picture RUN=r24
-VARIANT=eco`), release 1.2's layout, which has not passed sign-off: a 4:1
+Routed layout of run `r24` after its ECO in three passes (`make picture
+RUN=r24 VARIANT=eco3`), release 1.2's layout, which has not passed
+sign-off: a 4:1
 strip of 337 x 87 um routed on M2 to M7, the receive side's ring, table and
 counter memories in the west, the tag memory and descriptor store in the
 east.
 
 ## Targets and results
 
-The release 1.2 column comes from run `r24` after its ECO: `make signoff
-RUN=r24 NUM_CORES=10` at 10 threads from a clean checkout of commit
-354d3f8, started again from its detailed route at commit d350c32 after the
-route was killed for want of memory (run record "Release 1.2: three port
-faults and the clock report, in a new layout"). Its ECO ran with the
-long-net rule of commit d350c32, which commit 05ac49a took back. Its
-sign-off had not ended when these figures were taken, and release 1.2 is
-not signed off (see Status). Its bench, coverage and
-mutant figures are those of the sources at commit 3061cf4 and later, which
-change no RTL or bench. The release 1.1 column is functional ECO 1 on
-release 1.0's layout (run `r20`, flow variant `eco1`, at commit 54c8390).
-The last column names the check.
+The release 1.2 column comes from run `r24`: `make signoff RUN=r24
+NUM_CORES=10` at 10 threads from a clean checkout of commit 354d3f8 up to
+its routed database, then the ECO in three passes of commit 3f44ff4 (`make
+eco`, `make eco2`, `make eco3`) and the sign-off steps of `make signoff` on
+variant `eco3`, run by hand (run record "Release 1.2: three port faults and
+the clock report, in a new layout", section "The ECO of run r24 in three
+passes"). Its sign-off ended SIGNOFF FAIL on `routing` alone (two M6 spacing
+markers), so release 1.2 is not signed off (see Status). The release 1.1
+column is functional ECO 1 on release 1.0's layout (run `r20`, flow variant
+`eco1`, at commit 54c8390). The last column names the check.
 
 | target | limit | release 1.2 (run `r24`) | release 1.1 (run `r20`, `eco1`) | check |
 |---|---|---|---|---|
@@ -38,53 +37,44 @@ The last column names the check.
 | transmit throughput, 1,500-byte packets | at least 504 Gb/s | 525.0 Gb/s | 525.0 Gb/s | bench `+test=workload` |
 | receive latency, first beat to write request | at most 7 cycles | 5 cycles | 5 cycles | bench `+test=latency` |
 | shortest `host_clk` phase over five switches each way, RTL | at least 470 ps | 470 ps | 470 ps | bench `+test=rate_switch` |
-| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 444.3 ps low at SS, 457.0 ps at FF: not met | 443.5 ps low at SS, 457.3 ps at FF: not met | `make rate-switch-gate`, `make report-duty` |
+| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 443.9 ps at SS, 455.6 ps at FF by static timing: not met | 443.5 ps low at SS, 457.3 ps at FF: not met | `make rate-switch-gate`, `make report-duty` |
 | RTL lines / branches covered | 90% / 90% | 100% / 99.83% | 100% / 99.83% | sign-off `coverage` |
 | mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | 96.7% (29 of 30) / 95% (19 of 20) | sign-off `mutants` |
-| bench on the synthesized and routed netlists | every run passes | not judged: the sign-off of run `r24` had not reached it | 24 of 24 | sign-off `gatesim` |
+| bench on the synthesized and routed netlists | every run passes | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed (RTL at commit 3061cf4) | 216 checks passed | `make reset-xcheck` |
-| registers whose next state matches the RTL | every register | passed on run `r24` before its ECO (3 of 50,315 points on random cycles) | passed | sign-off `rtl` |
+| registers whose next state matches the RTL | every register | passed | passed | sign-off `rtl` |
 | placed setup slack, fast mode, SS | no worse than -47 ps | +6.7 ps | +8.2 ps (release 1.0's placement) | flow, detailed placement |
 | starting utilization | 53% | 52.993% | 52.995% | flow, floorplan check |
 | die area | at most 29,500 um2 | 29,414.5 um2 | 29,400.4 um2 | sign-off `goals` |
-| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | -66.8 ps (fast at SS, 15 endpoints): fails | +10.1 ps (fast at SS) | sign-off `slack` |
-| hold slack, every mode and corner | at least 0 | -9.8 ps at FF in fast and slow (65 endpoints), shift output hold -0.7 ps at FF: fails | +3.7 ps (shift at FF) | sign-off `slack` |
-| slew, capacitance, fanout | Liberty and SDC limits | 14 pins over the slew limit, up to 378 ps: fails | passed at every corner | sign-off `electrical` |
-| `host_clk` skew, fast / slow rate | at most 80 ps | 74.9 / 74.9 ps | 52.0 / 53.1 ps | `make report-clock` |
-| `host_clk` insertion, fast / slow rate | at most 350 ps | 383.3 / 380.7 ps: not met | 374.1 / 371.9 ps: not met | `make report-clock` |
-| clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | not judged on run `r24` | passed | sign-off `clocks` |
-| constraints read and no easier than the specification | sign-off `sdc` | not judged on run `r24` | passed | sign-off `sdc` |
-| SLVT share of instances | at most 28% | 6.3% | 5.8% | `make report-clock` |
+| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | +14.4 ps (fast at SS) | +10.1 ps (fast at SS) | sign-off `slack` |
+| hold slack, every mode and corner | at least 0 | +2.6 ps | +3.7 ps (shift at FF) | sign-off `slack` |
+| slew, capacitance, fanout | Liberty and SDC limits | passed at every corner | passed at every corner | sign-off `electrical` |
+| `host_clk` skew, fast / slow rate | at most 80 ps | 65.8 / 65.8 ps | 52.0 / 53.1 ps | `make report-clock` |
+| `host_clk` insertion, fast / slow rate | at most 350 ps | 378.1 / 375.4 ps: not met | 374.1 / 371.9 ps: not met | `make report-clock` |
+| clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | passed | passed | sign-off `clocks` |
+| constraints read and no easier than the specification | sign-off `sdc` | passed | passed | sign-off `sdc` |
+| SLVT share of instances | at most 28% | 6.4% | 5.8% | `make report-clock` |
 | global route overflow | none | 0 | 0 (ECO route) | flow, global route |
-| detailed route violations | none | 0 from the router in the flow and the ECO route; sign-off `routing` not judged | 0 from the router; sign-off `routing` passed | flow, ECO, sign-off `routing` |
-| DRC with the kit's deck | no class beyond a stock block's | not judged on run `r24` | passed | sign-off `drc` |
+| detailed route violations | none | 0 from the router in the flow and the three ECO passes; sign-off `routing`: 2 M6 spacing markers at the kept trunk, fails | 0 from the router; sign-off `routing` passed | flow, ECO, sign-off `routing` |
+| DRC with the kit's deck | no class beyond a stock block's | passed | passed | sign-off `drc` |
 | LVS | clean | passed | passed | sign-off `lvs` |
-| static IR drop on the workload | at most 3% | not judged on run `r24` | 2.60% (18.2 mV) on VDD | sign-off `ir` |
-| power on the workload, TT | | not judged on run `r24` | 76.86 mW | sign-off `power` |
+| static IR drop on the workload | at most 3% | passed (sign-off `ir`) | 2.60% (18.2 mV) on VDD | sign-off `ir` |
+| power on the workload, TT | | 76.76 mW | 76.86 mW | sign-off `power` |
 | scan shift through all 16 chains | every bit | 16 chains passed, 1,054 cycles | 16 chains passed, 1,052 cycles | `make scan-shift` |
 
 ## Status
 
 **Release 1.2 is not signed off.** Its sources carry the three fixes and
-their tests, which pass with every other bench run on the RTL
-(sign-off's lock, design, bench, coverage and mutants checks on commit
-3061cf4, whose RTL and bench are this commit's), and the documents follow
-them. Its layout, run `r24`, fails sign-off: setup -66.8 ps in the fast mode
-at SS (from a ring memory's output to an engine's pointer), hold -9.8 ps at
-FF into the ring memories' write data, shift output hold -0.7 ps at FF,
-and 14 pins over the slew limit, up to 378 ps. Lock, design, rebuilt,
-placement, size, structure, grid, crossings, LVS, equiv, parasitics, corners
-and coverage passed on it; the remaining checks had not ended when this
-status was written, and `runs/signoff.csv` still holds release 1.0's
-figures. Its ECO ran with a rule that kept long nets' drivers from slew
-sizing under the limit, made after run `r23` failed on one net the ECO had
-rerouted (review row R39's case); the ECO session read those nets under
-320 ps and sign-off read them up to 378 ps, so the rule was taken back
-(commit 05ac49a) and the ECO is again the one runs `r19`, `r20` and `r22`
-passed with. Neither run `r23` nor run `r24` has been taken through that
-ECO and signed off. `host_clk` insertion (383.3 ps) and the gate-level
-phase (444.3 ps) stay listed misses, and `make report-clock` and `make
-report-duty` now fail on them.
+their tests, which pass with every other bench run. Its layout, run `r24`
+after the ECO in three passes (variant `eco3`), passed 29 sign-off checks,
+timing among them (setup +14.4 ps, hold +2.6 ps, slew passed, gatesim 24 of
+24, faults 12 of 12), and failed `routing` on two M6 spacing markers between
+kept trunk wires and two nets that the second ECO pass routed beside them
+(`ECO_KEEP_CLOCK_WIRES`). `runs/signoff.csv` holds that sign-off's figures.
+`host_clk` insertion (378.1 ps) and the phase at the ports (443.9 ps at SS)
+stay listed misses, and `make report-clock` and `make report-duty` fail on
+them. `make rate-switch-gate` and `make analyses` on variant `eco3` had not
+ended when this status was written.
 
 **Release 1.1**, functional ECO 1 on release 1.0's layout, is the signed-off
 release, at commit 54c8390. Its database (flow variant `eco1` of run `r20`,
@@ -117,11 +107,13 @@ current release.
 
 Open:
 
-* Release 1.2's layout and sign-off. Run `r24` fails setup, hold and slew
-  (above). The next step is the ECO of commit 05ac49a on run `r24`'s routed
-  database (`make eco RUN=r24`) or a fresh `make signoff` from a clean
-  checkout, and the whole sign-off of the result with `--record`.
-* `host_clk` insertion, 383.3 / 380.7 ps on run `r24` against 350 ps (374.0
+* Release 1.2's layout and sign-off. Run `r24`'s variant `eco3` fails only
+  `routing`: two M6 spacing markers at the kept trunk
+  (`host_trunk_1_clk` beside net12331, `host_trunk_centre_clk` beside
+  net10114). The next step is a spacing stage that routes those two nets
+  again away from the trunk, as functional ECO 1's did, and the whole
+  sign-off of the result with `--record`.
+* `host_clk` insertion, 378.1 / 375.4 ps on run `r24` against 350 ps (374.0
   ps on run `r20`) after three attempts. The ECO routes the trunk and
   fishbone nets again, and the router puts jogs to minimum-width M5 into
   them.
@@ -365,7 +357,7 @@ and outline).
 
 ## Hand-off views
 
-`make views RUN=r24 VARIANT=eco` writes the block's views into
+`make views RUN=r24 VARIANT=eco3` writes the block's views into
 `build/views`, and `make views-update` copies those that are committed into
 `views/`: the LEF abstract, the pin order, the constraints of each mode, and
 for the fast and slow modes at SS, TT and FF a late and an early Liberty
@@ -398,6 +390,7 @@ signed off.
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the clock report's judgement on its test cases (`make report-clock-cases`), the four-state reset check, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/$(RUN)` (default `base`), at `NUM_CORES` threads (default 8) |
 | `make eco`, `make eco-route` | the ECO on the routed database of `RUN`, into flow variant `eco`: slew and setup by sizing and hold in the flow's constraints, hold in shift, one incremental route of both, final report and GDS; `eco-route` starts again from the route. `ECO_FROM` and `ECO_VARIANT` name the variant it starts from and the one it writes, for a second pass |
+| `make eco2`, `make eco3` | the second ECO pass on the first pass's routed result (variant `eco2`, clock tree wires kept), and a threshold-flavour pass on its routed result that routes nothing (variant `eco3`); `make signoff` runs all three and signs off `eco3` |
 | `make signoff` | the flow from a clean checkout to GDS, the ECO, the views, the whole sign-off of the ECO's database (of the routed one with `SIGNOFF_VARIANT=base`), which renews `runs/signoff.csv`, and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level, the duty-cycle report and the analyses. It fails if any of them fails |
 | `make report-place`, `make report-clock`, `make report-clock-cases` | placed slack; the clock report of the final database (`VARIANT=eco` for the ECO's), which fails when a target is missed; its judgement on the figures files in `tests/cases` |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation of the final netlist (`VARIANT=eco` for the ECO's); the four-state reset check |
