@@ -61,6 +61,7 @@ module pdma_rx #(
   logic [$clog2(PACKETS+1)-1:0] packets_held;
   logic [1:0] packets_in_stages;
   logic writeback_full;
+  logic start_hold;
 
   logic stage1_valid;
   logic [5:0] stage1_queue;
@@ -117,6 +118,7 @@ module pdma_rx #(
     .packets_held(packets_held),
     .packets_in_stages(packets_in_stages),
     .writeback_full(writeback_full),
+    .start_hold(start_hold),
     .beat_write(beat_write),
     .start(start)
   );
@@ -209,6 +211,7 @@ module pdma_rx #(
     .pop_valid(pop_valid),
     .pop_queue(pop_queue),
     .pop_slot(pop_slot),
+    .start_hold(start_hold),
     .ev_ring_overflow(ev_ring_overflow)
   );
 

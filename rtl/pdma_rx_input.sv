@@ -14,6 +14,7 @@ module pdma_rx_input #(
   input  logic [$clog2(PACKETS+1)-1:0] packets_held,
   input  logic [1:0] packets_in_stages,
   input  logic writeback_full,
+  input  logic start_hold,
   output logic beat_write,
   output logic start
 );
@@ -37,10 +38,14 @@ module pdma_rx_input #(
   // out of rx_ready. That costs an accepted packet one rx cycle, which its link header
   // takes from the lane anyway. A discarded beat counts as gone, because a dropped
   // packet must keep full rate.
+  //
+  // A ring access that waits for binding reads (start_hold) also keeps the next start
+  // out, so that binding cannot hold a ring memory for ever. It falls only between
+  // packets, since binding reads follow a start by one and two cycles.
   assign beat_room = beat_discard
                    | (beat_write ? (32'(beats_held) < BEATS - 1) : (32'(beats_held) < BEATS));
   assign packet_room = 32'(packets_held) + 32'(packets_in_stages) < PACKETS;
-  assign start_room = ~start & ~writeback_full & packet_room;
+  assign start_room = ~start & ~writeback_full & packet_room & ~start_hold;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -6,7 +6,9 @@
 // read-ahead window. A queue that binds an engine has its first two slots read at
 // fixed times, the head in stage 1 and the slot after it in stage 2, so both blocks
 // are known before its next packet decides. Each macro serves one access a cycle,
-// binding reads first, then appends, then the engines' read request.
+// binding reads first, then appends, then the engines' read request. An append or a
+// read request that binding holds off raises start_hold, which keeps the next packet
+// start out, so that binding leaves the macro free within three cycles.
 module pdma_rx_rings (
   input  logic clk,
   input  logic rst,
@@ -56,6 +58,9 @@ module pdma_rx_rings (
   input  logic pop_valid,
   input  logic [5:0] pop_queue,
   input  logic [3:0] pop_slot,
+
+  // no packet start in the next cycle
+  output logic start_hold,
 
   output logic ev_ring_overflow
 );
@@ -110,6 +115,8 @@ module pdma_rx_rings (
   logic write_commit;
   logic write_drop;
   logic [MACROS-1:0] write_port;
+  logic append_waits;
+  logic request_waits;
 
   // macro ports
   logic [MACROS-1:0] macro_ce;
@@ -255,6 +262,20 @@ module pdma_rx_rings (
         | (bind_second & (bind_second_queue[1:0] == 2'(macro)));
     end
   end
+
+  // A packet start reads its queue's macro in the next cycle and, on a miss, in the
+  // cycle after, and starts come at most every second cycle, so packets can hold a
+  // macro in every cycle. An append that waits for binding, or a read request that
+  // waits for binding or for an append on its macro, takes the next start away.
+  // Binding then leaves every macro free by the third cycle of a wait, and an append
+  // commits at the latest then. A read request goes in that cycle or, behind an
+  // append, in the next. Both terms come from registers only, so a hit counts as a
+  // read here too.
+  assign append_waits = stage_valid & ~stage_full & binding_macro[stage_queue[1:0]];
+  assign request_waits = held_request
+    & (binding_macro[held_request_queue[1:0]]
+       | (stage_valid & ~stage_full & (stage_queue[1:0] == held_request_queue[1:0])));
+  assign start_hold = append_waits | request_waits;
 
   assign write_drop = stage_valid & stage_full;
   assign write_commit = stage_valid & ~stage_full & ~binding_macro[stage_queue[1:0]];
