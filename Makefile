@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci synth floorplan place cts route finish eco eco2 eco3 eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock report-duty $(addprefix check-mode-,$(MODES))
+.PHONY: ci synth floorplan place cts route finish eco eco2 eco2-spacing eco3 eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock report-duty $(addprefix check-mode-,$(MODES))
 
 synth floorplan place cts route finish:
 	$(ORFS) $@
@@ -134,6 +134,17 @@ eco-route:
 # which the first pass lays anew.
 eco2:
 	$(MAKE) eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_KEEP_CLOCK_WIRES=1 ECO_KEEP_LONG_DRIVERS=1
+	$(MAKE) eco2-spacing ECO_KEEP_CLOCK_WIRES=1
+
+# Signal nets that the second pass routed nearer a kept wide clock wire than
+# the spacing table allows, routed again with the bands beside the wide wires
+# obstructed (flow/scripts/eco_spacing.tcl), then the final report and GDS
+# again when a net was routed. On run r24 the second pass left two such nets,
+# which sign-off's routing check found as M6 spacing markers.
+eco2-spacing:
+	rm -f $(FLAVOUR_INPUT)/eco_spacing.routed
+	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/scripts/eco_spacing.tcl RUN_LOG_NAME_STEM=6_0_eco_spacing $(ECO_ENV)
+	if [ -f $(FLAVOUR_INPUT)/eco_spacing.routed ]; then $(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds; fi
 
 # Threshold flavour pass on the routed result of the second pass (variant
 # eco3): setup paths under 3 ps get SL cells, with no routing

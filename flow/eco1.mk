@@ -124,6 +124,6 @@ eco1-hold:
 # and changes no wire.
 .PHONY: eco1-spacing
 eco1-spacing:
-	rm -f $(ECO1_RESULTS)/eco1_spacing.routed
-	$(ECO1_ORFS) run RUN_SCRIPT=eco/eco1/eco1_spacing.tcl RUN_LOG_NAME_STEM=6_0_eco1_spacing
-	if [ -f $(ECO1_RESULTS)/eco1_spacing.routed ]; then $(ECO1_ORFS) do-6_report do-gds; fi
+	rm -f $(ECO1_RESULTS)/eco_spacing.routed
+	$(ECO1_ORFS) run RUN_SCRIPT=flow/scripts/eco_spacing.tcl RUN_LOG_NAME_STEM=6_0_eco1_spacing
+	if [ -f $(ECO1_RESULTS)/eco_spacing.routed ]; then $(ECO1_ORFS) do-6_report do-gds; fi

@@ -88,7 +88,7 @@ is absent. The ECO writes the flow variant ``eco1``.
    footprint, which keeps their places and wires, and a net still over its
    limit may be buffered. Where anything changed, the route of step 3 runs
    again.
-5. ``eco1_spacing.tcl`` finds the signal nets that reach nearer a kept wide
+5. The spacing stage (``flow/scripts/eco_spacing.tcl``) finds the signal nets that reach nearer a kept wide
    clock wire (the trunk and fishbone, three times the minimum width on M6
    and M7) than the layer's spacing table allows: beside each wide segment,
    a 24 nm band starting at the table's spacing covers the second track,

@@ -1,31 +1,27 @@
-# Functional ECO 1, spacing to the kept wide clock wires
+# ECO spacing to the kept wide clock wires
 #
-# The ECO keeps the clock tree's wires (ECO_KEEP_CLOCK_WIRES=1). The trunk
-# and fishbone run three times the minimum width on M6 and M7 (rule
+# The trunk and fishbone run three times the minimum width on M6 and M7 (rule
 # host_trunk), and the layers' spacing table asks 72 nm beside a wire that
-# wide, against 32 nm beside a minimum one. The incremental router does not
-# hold a new wire to that spacing when the wide wire is kept (review row
-# R38): release 1.1's first sign-off found three M6 markers, 64 nm between
-# _022277_, which the ECO routed again, and the 96 nm wire of
-# host_trunk_root_clk. The spacing table of both layers has one parallel run
-# length, 0, so any facing overlap counts.
+# wide, against 32 nm beside a minimum one. When an ECO pass keeps the clock
+# tree's wires (ECO_KEEP_CLOCK_WIRES=1), the incremental router does not hold
+# a new wire to that spacing (review row R38). The spacing table of both
+# layers has one parallel run length, 0, so any facing overlap counts.
 #
-# This stage reads the wide segments of every net with a non-default rule
-# from its wires, and beside each one, on its layer, marks a band that starts
-# at the table's spacing from the wire's edge and is 24 nm thick: it covers
-# the second track from the wide wire, where a wire stands 64 nm from it,
-# and keeps the table's spacing to the wide wire and the minimum spacing to a
+# We read the wide segments of every net with a non-default rule from its
+# wires, and beside each one, on its layer, mark a band that starts at the
+# table's spacing from the wire's edge and is 24 nm thick. It covers the
+# second track from the wide wire, where a wire stands 64 nm from it, and
+# keeps the table's spacing to the wide wire and the minimum spacing to a
 # wire on the third track. The ECO's wires lie on tracks, so a shape that
 # reaches into a band is nearer the wide wire than the table allows. Every
 # signal net with such a shape loses its wires and is routed again by the
 # project's ECO route, with the bands it reached and every band within 10 um
 # of its pins' box obstructed where an obstruction breaks no rule with the
-# shapes around it. The obstructions are
-# taken out after the route, and every band is read again on the routed
-# wires; a net found there starts another round, three at most. On release
-# 1.0's database the stage finds no net. When no net is found nothing is
-# written; else it writes 6_1_fill.odb and the flag file eco1_spacing.routed
-# with the names of the nets routed again.
+# shapes around it. The obstructions are taken out after the route, and every
+# band is read again on the routed wires; a net found there starts another
+# round, three at most. When no net is found nothing is written; else the
+# stage writes 6_1_fill.odb and the flag file eco_spacing.routed with the
+# names of the nets routed again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PROJECT_DIR)/flow/scripts/eco_common.tcl
@@ -37,7 +33,7 @@ set band_thickness 24
 # Bands within this distance of the pins' box of a net routed again are
 # obstructed too, in um
 set reach_um 10.0
-file delete -force $::env(RESULTS_DIR)/eco1_spacing.routed
+file delete -force $::env(RESULTS_DIR)/eco_spacing.routed
 
 # Rectangles of a net's wire on the band layers: {layer xmin ymin xmax ymax
 # width}. A net with a non-default rule is routed with it, so a segment takes
@@ -71,7 +67,7 @@ proc wire_rects {net} {
         set ext ""
       }
       if {$layer eq "NULL"} {
-        error "eco1 spacing: point of [$net getName] without a layer"
+        error "eco spacing: point of [$net getName] without a layer"
       }
       set width [$layer getWidth]
       if {[$net getNonDefaultRule] ne "NULL"} {
@@ -93,13 +89,13 @@ proc wire_rects {net} {
           lappend rects [list [$layer getName] [expr {min($px, $x) - ($px < $x ? $pext : $ext)}] [expr {$y - $half}] \
             [expr {max($px, $x) + ($px < $x ? $ext : $pext)}] [expr {$y + $half}] $width]
         } else {
-          error "eco1 spacing: diagonal segment in [$net getName]"
+          error "eco spacing: diagonal segment in [$net getName]"
         }
       }
       set prev [list $x $y $ext]
     } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
       if {![llength $prev]} {
-        error "eco1 spacing: via of [$net getName] without a point"
+        error "eco spacing: via of [$net getName] without a point"
       }
       lassign $prev x y
       if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
@@ -168,7 +164,7 @@ proc wide_bands {} {
       }
     }
   }
-  puts "eco1 spacing: $wide wide segments on [join $::band_layers {, }], [llength $bands] bands beside them"
+  puts "eco spacing: $wide wide segments on [join $::band_layers {, }], [llength $bands] bands beside them"
   return $bands
 }
 
@@ -191,7 +187,7 @@ proc nets_in_bands {bands} {
   dict for {name hit} $found {
     foreach band $hit {
       lassign $band layer x0 y0 x1 y1 wide_net
-      puts [format "eco1 spacing: %s reaches on %s nearer than the table allows to %s, band (%.3f %.3f) (%.3f %.3f) um" \
+      puts [format "eco spacing: %s reaches on %s nearer than the table allows to %s, band (%.3f %.3f) (%.3f %.3f) um" \
         $name $layer $wide_net [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
     }
   }
@@ -300,11 +296,11 @@ proc band_pieces {bands skip} {
 
 set bands [wide_bands]
 if {![llength $bands]} {
-  error "eco1 spacing: no wide segment found on [join $band_layers {, }]"
+  error "eco spacing: no wide segment found on [join $band_layers {, }]"
 }
 set found [nets_in_bands $bands]
 if {![dict size $found]} {
-  puts "eco1 spacing: no net in a band, database unchanged"
+  puts "eco spacing: no net in a band, database unchanged"
   return
 }
 set results $::env(RESULTS_DIR)
@@ -318,12 +314,12 @@ set rerouted {}
 set spacing_round 0
 while {[dict size $found]} {
   if {$spacing_round == 3} {
-    error "eco1 spacing: [dict size $found] nets still in a band after $spacing_round rounds: [join [dict keys $found] {, }]"
+    error "eco spacing: [dict size $found] nets still in a band after $spacing_round rounds: [join [dict keys $found] {, }]"
   }
   incr spacing_round
   dict for {name hit} $found {
     if {[[$block findNet $name] getSigType] eq "CLOCK"} {
-      error "eco1 spacing: clock net $name in a band; the ECO keeps the clock tree's wires"
+      error "eco spacing: clock net $name in a band; the ECO keeps the clock tree's wires"
     }
     foreach band $hit {
       if {$band ni $hit_bands} {
@@ -333,11 +329,9 @@ while {[dict size $found]} {
     if {$name ni $rerouted} {
       lappend rerouted $name
     }
-    # Every band near the net's pins as well: the router lays the net anew
-    # and would take the second track beside another wide wire as readily
-    # (on the ECO's database _022277_ went from host_trunk_root_clk's to
-    # host_trunk_1_clk's and host_trunk_centre_clk's, in a first version
-    # that obstructed only the bands a net had reached)
+    # Every band near the net's pins as well, since the router lays the net
+    # anew and would take the second track beside another wide wire as
+    # readily
     set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
     set iterm_boxes [lmap iterm [[$block findNet $name] getITerms] {$iterm getBBox}]
     set nx0 [expr {[tcl::mathfunc::min {*}[lmap box $iterm_boxes {$box xMin}]] - $reach}]
@@ -357,13 +351,13 @@ while {[dict size $found]} {
     set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1]
     $obstruction setEffectiveWidth $band_thickness
     lappend obstructions $obstruction
-    puts [format "eco1 spacing: round %d obstructs %s (%.3f %.3f) (%.3f %.3f) um" $spacing_round $layer \
+    puts [format "eco spacing: round %d obstructs %s (%.3f %.3f) (%.3f %.3f) um" $spacing_round $layer \
       [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
   }
   foreach name [dict keys $found] {
     odb::dbWire_destroy [[$block findNet $name] getWire]
   }
-  puts "eco1 spacing: round $spacing_round, [llength $obstructions] obstructions, [dict size $found] nets lose their wires"
+  puts "eco spacing: round $spacing_round, [llength $obstructions] obstructions, [dict size $found] nets lose their wires"
 
   # eco_route.tcl shares this scope: its variables (round, report, names
   # and others) are not used here after it.
@@ -373,10 +367,10 @@ while {[dict size $found]} {
   # violations. Its list of cells and pins before the edits is the present
   # one, since this stage changes no cell or connection.
   remove_fillers
-  set ::env(RESULTS_DIR) $results/eco1_spacing_$spacing_round
+  set ::env(RESULTS_DIR) $results/eco_spacing_$spacing_round
   file mkdir $::env(RESULTS_DIR)
   set channel [open $::env(RESULTS_DIR)/eco_before.tcl w]
-  puts $channel "# Written by eco/eco1/eco1_spacing.tcl: cells and net pins before its route"
+  puts $channel "# Written by flow/scripts/eco_spacing.tcl: cells and net pins before its route"
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -398,15 +392,15 @@ while {[dict size $found]} {
   }
   foreach name [dict keys $found] {
     if {[[$block findNet $name] getWire] eq "NULL"} {
-      error "eco1 spacing: $name has no wires after round $spacing_round"
+      error "eco spacing: $name has no wires after round $spacing_round"
     }
   }
   set found [nets_in_bands $bands]
 }
-puts "eco1 spacing: no net in a band after $spacing_round rounds; nets routed again: [join $rerouted {, }]"
+puts "eco spacing: no net in a band after $spacing_round rounds; nets routed again: [join $rerouted {, }]"
 
 # The ECO route placed the fill and joined the supplies
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-set channel [open $::env(RESULTS_DIR)/eco1_spacing.routed w]
+set channel [open $::env(RESULTS_DIR)/eco_spacing.routed w]
 puts $channel [join $rerouted \n]
 close $channel
