@@ -36,7 +36,6 @@ synth floorplan place cts route finish:
 # empties its folder.
 ci:
 	signoff run signoff/pdma.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) report-clock-cases
 	$(MAKE) reset-xcheck
 	$(MAKE) ci-place
 
@@ -183,19 +182,6 @@ report-clock:
 	  ODB=$(CLOCK_ODB) > /dev/null || status=1; \
 	grep -E "^(PASS|MISS|FAIL)" $(FLOW_LOGS)/report_clock.log || status=1; \
 	exit $$status
-
-# The judgement of make report-clock on figures alone: the figures of
-# tests/cases/report_clock_met.figures pass, and each file of missed figures
-# must fail.
-.PHONY: report-clock-cases
-report-clock-cases:
-	CLOCK_FIGURES=tests/cases/report_clock_met.figures openroad -no_init -no_splash -exit flow/scripts/report_clock.tcl | grep -E "^(PASS|MISS|FAIL)"
-	for case in tests/cases/report_clock_missed_*.figures; do \
-	  if CLOCK_FIGURES=$$case openroad -no_init -no_splash -exit flow/scripts/report_clock.tcl > build/report_clock_case.log 2>&1; then \
-	    echo "$$case: passed, but misses a target"; exit 1; \
-	  fi; \
-	  grep -E "^(MISS|FAIL)" build/report_clock_case.log | sed "s#^#$$case: #"; \
-	done
 
 # Duty-cycle distortion of host_clk at the forwarded clock ports by static
 # timing, stage by stage, at SS, TT and FF, of the final database or of

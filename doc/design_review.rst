@@ -590,10 +590,9 @@ count.
        clock target; ``make report-duty`` did the same for a short phase.
      - medium
      - Both scripts exit with an error when a target they judge is missed.
-       The clock report writes its figures to a file and can judge a file
-       of figures alone.
-     - ``make report-clock-cases`` in CI (one file of met figures, four of
-       missed ones), and ``make report-clock`` on run ``r23``
+       The clock report writes its figures to a file.
+     - ``make report-clock`` on runs ``r23`` and ``r24``, which fails on
+       the missed insertion
 
 All twelve bench runs pass on the RTL with the six changes after freeze, and
 the whole sign-off has run on the databases of runs ``final``, ``release``,

@@ -132,8 +132,12 @@ exited 0, and the make target passed on any line with PASS, MISS or FAIL, so
 an insertion of 374.0 ps against 350 ps passed. ``make report-duty`` did the
 same. Both now exit with an error when a target is missed. The clock report
 writes its figures to ``report_clock.figures`` in the run's logs and judges
-a file of figures given in ``CLOCK_FIGURES``; ``make report-clock-cases``,
-which CI runs, gives::
+a file of figures given in ``CLOCK_FIGURES``. ``make report-clock-cases``
+ran that judgement in CI on one file of met figures and four of missed
+ones, and gave the lines below. It tested a build script, which the
+requirements leave out of scope, so the target, its figure files and the
+``CLOCK_FIGURES`` input were taken out again in release 1.2's final
+sources, and ``make report-clock`` judges a database only::
 
   PASS 5 of 5 targets met
   tests/cases/report_clock_missed_figure.figures: FAIL no figure slow,skew_ps

@@ -11,11 +11,7 @@ proc ps {seconds} {
   return [sta::time_sta_ui $seconds]
 }
 
-if {[info exists ::env(CLOCK_FIGURES)]} {
-  if {![file exists $::env(CLOCK_FIGURES)]} {
-    fail "no figures file $::env(CLOCK_FIGURES)"
-  }
-} elseif {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
+if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
   fail "no database: set ODB to an .odb after the clock tree or routing"
 }
 
@@ -114,91 +110,75 @@ if {[info exists ::env(CLOCK_MODE)]} {
   exit 0
 }
 
-# Figures of a file
-# CLOCK_FIGURES names a file of the FIGURE lines that a measurement writes, so
-# that the judgement below can be run on figures alone.
-if {[info exists ::env(CLOCK_FIGURES)]} {
-  set source_name $::env(CLOCK_FIGURES)
-  set figures [dict create]
-  set channel [open $::env(CLOCK_FIGURES)]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^FIGURE (\S+) (\S+) (\S+)$} $line -> scope key value]} {
-      dict set figures $scope,$key $value
-    } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
-      fail "unread line in $::env(CLOCK_FIGURES): $line"
-    }
-  }
-  close $channel
-} else {
-  set source_name $::env(ODB)
-  # Cell counts and areas
-  read_db $::env(ODB)
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
-  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+# Cell counts and areas
+set source_name $::env(ODB)
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 
-  # Fillers and tap cells are physical only and count in neither figure.
-  set instances 0
-  set slvt 0
-  set cell_area 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      continue
-    }
-    incr instances
-    if {[string match *_SL [$master getName]]} {
-      incr slvt
-    }
-    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+# Fillers and tap cells are physical only and count in neither figure.
+set instances 0
+set slvt 0
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
   }
-  if {!$instances} {
-    fail "no instances in $::env(ODB)"
+  incr instances
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
   }
-  set figures [dict create]
-  dict set figures all,instances $instances
-  dict set figures all,slvt_pct [expr {100.0 * $slvt / $instances}]
-  dict set figures all,utilization_pct [expr {100.0 * $cell_area / $core_area}]
-
-  # Mode sessions
-  set failed 0
-  foreach mode {fast slow} {
-    set ::env(CLOCK_MODE) $mode
-    set status [catch {exec [info nameofexecutable] -no_init -no_splash -exit \
-      -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
-      [file normalize [info script]] 2>@1} output]
-    unset ::env(CLOCK_MODE)
-    set found 0
-    set reason 0
-    foreach line [split $output \n] {
-      if {[regexp {^FIGURE (\S+) (\S+) (\S+)$} $line -> figure_mode key value]} {
-        dict set figures $figure_mode,$key $value
-        incr found
-      } elseif {[regexp {^(FAIL|latest|earliest|parasitics)} $line]} {
-        puts "$mode: $line"
-        incr reason [string match FAIL* $line]
-      }
-    }
-    if {$status || !$found} {
-      if {!$reason} {
-        puts [join [lrange [split $output \n] end-15 end] \n]
-      }
-      puts "FAIL $mode session ended without its figures"
-      set failed 1
-    }
-  }
-  if {$failed} {
-    exit 1
-  }
-
-  # Figures file
-  set channel [open [file join $::env(LOG_DIR) report_clock.figures] w]
-  foreach key [lsort [dict keys $figures]] {
-    puts $channel "FIGURE [string map {, " "} $key] [dict get $figures $key]"
-  }
-  close $channel
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
+if {!$instances} {
+  fail "no instances in $::env(ODB)"
+}
+set figures [dict create]
+dict set figures all,instances $instances
+dict set figures all,slvt_pct [expr {100.0 * $slvt / $instances}]
+dict set figures all,utilization_pct [expr {100.0 * $cell_area / $core_area}]
+
+# Mode sessions
+set failed 0
+foreach mode {fast slow} {
+  set ::env(CLOCK_MODE) $mode
+  set status [catch {exec [info nameofexecutable] -no_init -no_splash -exit \
+    -threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}] \
+    [file normalize [info script]] 2>@1} output]
+  unset ::env(CLOCK_MODE)
+  set found 0
+  set reason 0
+  foreach line [split $output \n] {
+    if {[regexp {^FIGURE (\S+) (\S+) (\S+)$} $line -> figure_mode key value]} {
+      dict set figures $figure_mode,$key $value
+      incr found
+    } elseif {[regexp {^(FAIL|latest|earliest|parasitics)} $line]} {
+      puts "$mode: $line"
+      incr reason [string match FAIL* $line]
+    }
+  }
+  if {$status || !$found} {
+    if {!$reason} {
+      puts [join [lrange [split $output \n] end-15 end] \n]
+    }
+    puts "FAIL $mode session ended without its figures"
+    set failed 1
+  }
+}
+if {$failed} {
+  exit 1
+}
+
+# Figures file
+set channel [open [file join $::env(LOG_DIR) report_clock.figures] w]
+foreach key [lsort [dict keys $figures]] {
+  puts $channel "FIGURE [string map {, " "} $key] [dict get $figures $key]"
+}
+close $channel
+
 foreach key {fast,insertion_max_ps fast,insertion_mean_ps fast,insertion_min_ps fast,skew_ps fast,registers
              slow,insertion_max_ps slow,insertion_mean_ps slow,insertion_min_ps slow,skew_ps slow,registers
              all,slvt_pct all,utilization_pct all,instances} {

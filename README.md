@@ -387,12 +387,12 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the clock report's judgement on its test cases (`make report-clock-cases`), the four-state reset check, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/$(RUN)` (default `base`), at `NUM_CORES` threads (default 8) |
 | `make eco`, `make eco-route` | the ECO on the routed database of `RUN`, into flow variant `eco`: slew and setup by sizing and hold in the flow's constraints, hold in shift, one incremental route of both, final report and GDS; `eco-route` starts again from the route. `ECO_FROM` and `ECO_VARIANT` name the variant it starts from and the one it writes, for a second pass |
 | `make eco2`, `make eco3` | the second ECO pass on the first pass's routed result (variant `eco2`, clock tree wires kept), and a threshold-flavour pass on its routed result that routes nothing (variant `eco3`); `make signoff` runs all three and signs off `eco3` |
 | `make signoff` | the flow from a clean checkout to GDS, the ECO, the views, the whole sign-off of the ECO's database (of the routed one with `SIGNOFF_VARIANT=base`), which renews `runs/signoff.csv`, and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level, the duty-cycle report and the analyses. It fails if any of them fails |
-| `make report-place`, `make report-clock`, `make report-clock-cases` | placed slack; the clock report of the final database (`VARIANT=eco` for the ECO's), which fails when a target is missed; its judgement on the figures files in `tests/cases` |
+| `make report-place`, `make report-clock` | placed slack; the clock report of the final database (`VARIANT=eco3` for the ECO's), which fails when a target is missed |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation of the final netlist (`VARIANT=eco` for the ECO's); the four-state reset check |
 | `make rate-switch-gate` | the rate switch of the routed clock cone with SDF delays at SS and FF, in Icarus |
 | `make report-duty` | the forwarded clocks' duty-cycle distortion by static timing, stage by stage from `clk_g5` to each port, at SS, TT and FF, of the final database or of `CLOCK_ODB`, which fails when a phase is under the limit |
