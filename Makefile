@@ -37,6 +37,7 @@ synth floorplan place cts route finish:
 ci:
 	signoff run signoff/pdma.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) reset-xcheck
+	$(MAKE) ring-wait-proof
 	$(MAKE) ci-place
 
 # Flow through global placement with its checks, then the constraints of
@@ -67,6 +68,11 @@ model:
 .PHONY: reset-xcheck
 reset-xcheck:
 	bash tests/reset_xcheck/run.sh
+
+# Ring wait bounds by k-induction
+.PHONY: ring-wait-proof
+ring-wait-proof:
+	bash tests/ring_wait/run.sh
 
 # The README's layout pictures, of the placed and the final database of the
 # run. The GUI leaves out standard cells below about 0.25 um a pixel, so the

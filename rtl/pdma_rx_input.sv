@@ -40,8 +40,8 @@ module pdma_rx_input #(
   // packet must keep full rate.
   //
   // A ring access that waits for binding reads (start_hold) also keeps the next start
-  // out, so that binding cannot hold a ring memory for ever. It falls only between
-  // packets, since binding reads follow a start by one and two cycles.
+  // out, so that binding cannot hold a ring memory for ever. Like the other start
+  // rules, it acts only between packets.
   assign beat_room = beat_discard
                    | (beat_write ? (32'(beats_held) < BEATS - 1) : (32'(beats_held) < BEATS));
   assign packet_room = 32'(packets_held) + 32'(packets_in_stages) < PACKETS;

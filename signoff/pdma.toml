@@ -261,3 +261,8 @@ fails = "bench:run/test=tx_cases,then=cx_no_spacing,then2=tx_read_size_change"
 name = "clear_waits_for_enables"
 patch = "tests/faults/clear_waits_for_enables.patch"
 fails = "bench:run/test=reset_host,then=cx_no_spacing_unchecked,then2=power_up_enable_set"
+
+[[fault]]
+name = "no_start_hold"
+patch = "tests/faults/no_start_hold.patch"
+fails = "bench:run/test=rx_drops,then=rx_burst,then2=rx_ring_hold"

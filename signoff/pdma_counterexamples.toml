@@ -42,8 +42,6 @@ name = "cx_no_queue_tags"
 patch = "tests/faults/cx_no_queue_tags.patch"
 fails = "bench:run/test=random,seed=2,then=cx_no_queue_tags"
 
-# The ring read cancel taken out again
-[[fault]]
-name = "cx_no_cancel"
-patch = "tests/faults/cx_no_cancel.patch"
-fails = "bench:run/test=rx_rotate,then=rx_stale_read"
+# The fault that took the ring read cancel out (tests/faults/cx_no_cancel.patch)
+# fails no run since a refill read waits 4 cycles at most: its tag could match
+# again only 15 pops later, so the cancel no longer changes what the ports see.

@@ -22,12 +22,13 @@
   // Queue 0's first packet pops block 0, and in the next cycle its engine is
   // granted the refill of slot 2, as the next packet's engine is favoured and
   // needs nothing. Every packet of the run misses on ring memory 0, so binding
-  // reads hold the memory in every cycle and the read waits at the rings. The
-  // favoured engines have just bound and wait for their own binding reads, so
-  // none takes the request over. Queue 0 is evicted and bound again for each of
-  // its packets and pops 16 more blocks. The read then lands as queue 0's second
-  // read-ahead block, slot 18, which the ring does not hold, and queue 0 names
-  // block 2 again as a next hop.
+  // reads would hold the memory in every cycle. The favoured engines have just
+  // bound and wait for their own binding reads, so none takes the request over.
+  // Queue 0 is evicted and bound again for each of its packets and pops 16 more
+  // blocks. Had the read waited all that time, it would land as queue 0's second
+  // read-ahead block, slot 18, which the ring does not hold, and queue 0 would
+  // name block 2 again as a next hop. The read now keeps a start out and issues
+  // within a few cycles.
   task automatic stale_read_run(input string name);
     int queue = 0;
     int others[15];
@@ -84,10 +85,22 @@
     settle();
     check_registers();
 
-    // Without starts two cycles apart, bar the two pauses, the read issues early.
-    for (int id = lead[0] + 1; id <= lead[30]; id++) begin
-      longint spacing = arrival_cycle[id] - arrival_cycle[id - 1];
-      if (spacing != (id == lead[6] + 5 || id == lead[12] + 5 ? 3 : 2))
-        fail($sformatf("bench error: packet %0d of rx_stale_read started %0d cycles after the one before", id, spacing));
+    // The held read keeps the next start out, so the rings serve it within a
+    // few cycles and queue 0 never pops its ring through while it waits.
+    // Starts are two cycles apart, or four where a start was kept out, or
+    // three at one of the two pauses.
+    begin
+      int kept_out = 0;
+      for (int id = lead[0] + 1; id <= lead[30]; id++) begin
+        longint spacing = arrival_cycle[id] - arrival_cycle[id - 1];
+        bit paused = id == lead[6] + 5 || id == lead[12] + 5;
+        if (spacing == 4)
+          kept_out++;
+        else if (spacing != 2 && !(paused && spacing == 3))
+          fail($sformatf("bench error: packet %0d of rx_stale_read started %0d cycles after the one before", id, spacing));
+      end
+      note($sformatf("rx_stale_read: %0d starts kept out for a waiting ring access", kept_out));
+      if (kept_out == 0)
+        fail("rx_stale_read: no start was kept out, so the read waited behind binding reads");
     end
   endtask
