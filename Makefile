@@ -38,6 +38,7 @@ ci:
 	signoff run signoff/pdma.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) reset-xcheck
 	$(MAKE) ring-wait-proof
+	$(MAKE) doorbell-wait-proof
 	$(MAKE) ci-place
 
 # Flow through global placement with its checks, then the constraints of
@@ -73,6 +74,11 @@ reset-xcheck:
 .PHONY: ring-wait-proof
 ring-wait-proof:
 	bash tests/ring_wait/run.sh
+
+# Doorbell port bounds by k-induction
+.PHONY: doorbell-wait-proof
+doorbell-wait-proof:
+	bash tests/doorbell_wait/run.sh
 
 # The README's layout pictures, of the placed and the final database of the
 # run. The GUI leaves out standard cells below about 0.25 um a pixel, so the
