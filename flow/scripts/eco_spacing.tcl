@@ -301,7 +301,7 @@ if {![llength $bands]} {
 set found [nets_in_bands $bands]
 if {![dict size $found]} {
   puts "eco spacing: no net in a band, database unchanged"
-  return
+  exit 0
 }
 set results $::env(RESULTS_DIR)
 
