@@ -4,7 +4,7 @@ Foamflower-PDMA design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets, and the fixes below are now in the specification.
 R15 to R17 came from a second reading of the fixed plan, and each of their
-failing cases held against it. R18 to R51 are faults and cases found later, by the
+failing cases held against it. R18 to R52 are faults and cases found later, by the
 bench, the gate-level runs, the model of the allocator as built and the
 sign-off of the routed layout, each with the test or run that covers it.
 The cases were worked with the 16 engines of the plan. They hold in the
@@ -593,8 +593,23 @@ count.
        The clock report writes its figures to a file.
      - ``make report-clock`` on runs ``r23`` and ``r24``, which fails on
        the missed insertion
+   * - R52
+     - Binding reads go first at a ring memory, and one-beat packets that
+       miss on one memory take it in every cycle. The append stage then
+       waited for as long as they came, with every post and return behind
+       it, and ``db_ready`` stayed low as long, holding transmit doorbells
+       (2,994 cycles in a run of 3,000 with eight engines). The engines'
+       refill read could wait the same way.
+     - high
+     - An append held by binding, and a refill read that waits for binding
+       or an append, keep the next packet start out, so an append is held 3
+       cycles at most and a refill read waits 4 at most. The specification
+       derives the resulting bounds, and the interface specification states
+       them.
+     - ``+test=rx_drops +then=rx_burst +then2=rx_ring_hold``, sign-off
+       ``faults`` (``no_start_hold``), ``make ring-wait-proof``
 
-All twelve bench runs pass on the RTL with the six changes after freeze, and
+All twelve bench runs pass on the RTL with the seven changes after freeze, and
 the whole sign-off has run on the databases of runs ``final``, ``release``,
 ``r16``, ``r17``, ``r18``, ``r19`` and ``r20`` after their ECOs. Runs ``r23``
 and ``r24`` of release 1.2 failed it (run record "Release 1.2: three port

@@ -155,9 +155,9 @@ transmit   68:64                number of descriptors, 1 to 16
 
 Doorbells are posted writes, so ``db_ready`` never waits for a read completion.
 It is low only during a host reset and while a post or a free waits for the ring
-or counter memory, at most 6 cycles in a row that are not held cycles (section
-Buffers and blocks). Packets that hold a ring memory without limit keep it low
-as long, and transmit doorbells wait behind it.
+or counter memory, at most 8 cycles in a row (section Buffers and blocks). A
+transmit doorbell leaves for the transmit unit at most 9 cycles after it is
+accepted, whatever receive traffic runs.
 
 Transmit data to the packet buffer (south edge, ``tx_``)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -292,17 +292,15 @@ order. Every accepted packet needs two known buffers, its own and the next one,
 since the next buffer's address goes into its link header. Once a block's last
 buffer is the next one, the block after it in the ring must already be posted
 for the packet after that to be accepted. A post counts for every packet whose
-first beat is accepted 13 or more cycles after the post doorbell, plus the held
-cycles before the block joins its ring. A packet that arrives sooner may or may
-not see the new block. Posts and returns join the rings one at a time, and a
-cycle is held when packets read the ring memory that the post or return next in
-line needs. The ring of queue q lies in memory q mod 4, which every packet of
-queue q, dropped or not, reads in the cycle after its first beat is accepted,
-and in the cycle after that too when the queue holds no engine and its ring
-holds two blocks or more. Held cycles have no limit. One-beat packets rotating
-over nine queues of one memory, one more than the engines, hold that memory,
-and every post and return behind an append for it, for as long as they come
-and find two blocks in their rings.
+first beat is accepted 26 or more cycles after the post doorbell, or 13 or more
+cycles after it plus the held cycles before the block joins its ring. A packet
+that arrives sooner may or may not see the new block. Posts and returns join the
+rings one at a time, and a cycle is held when packets read the ring memory that
+the post or return next in line needs. The ring of queue q lies in memory q mod
+4, which every packet of queue q, dropped or not, reads in the cycle after its
+first beat is accepted, and in the cycle after that too when the queue holds no
+engine and its ring holds two blocks or more. A held post or return keeps the
+next packet start out, so each is held 3 cycles at most.
 
 Receive packets
 ^^^^^^^^^^^^^^^
@@ -316,7 +314,9 @@ A packet is dropped, and nothing of it is written, when
 A packet that meets both conditions counts under RX_DROPS_LENGTH only. A
 dropped packet's beats are still accepted at full rate. ``rx_ready`` never
 falls because one queue lacks buffers, only while the write lane or the
-allocator's table port is busy.
+allocator's table port is busy, and between packets for a cycle after each
+cycle in which a post, a return or an engine's ring read waits for its ring
+memory (section Buffers and blocks).
 
 An accepted packet of length L to buffer B with next buffer N becomes these write
 requests, in this order:
@@ -355,12 +355,13 @@ back at the tail of its queue's ring with its address and number, ready for
 another pass. Frees of one block may come back to back, in any order of its
 buffers. The driver frees only buffers that it has received, so a block comes
 back only after the queue has moved past its last buffer. A returned block is
-usable for packets whose first beat is accepted 19 or more cycles after the
-free doorbell that completed it, plus the held cycles (section Buffers and
-blocks) before it joins the ring. A block posted up to 14 cycles after that
-free can join the ring ahead of the returned block, and a block returned for a
-free up to 4 cycles after a post can join ahead of the posted one. Both windows
-grow by the held cycles before the block that is passed joins.
+usable for packets whose first beat is accepted 38 or more cycles after the
+free doorbell that completed it, or 19 or more cycles after it plus the held
+cycles (section Buffers and blocks) before it joins the ring. A block posted up
+to 14 cycles after that free can join the ring ahead of the returned block, and
+a block returned for a free up to 4 cycles after a post can join ahead of the
+posted one. Both windows grow by the held cycles before the block that is
+passed joins, at most 13 cycles for a passed post and 19 for a passed return.
 
 Meeting requests
 ^^^^^^^^^^^^^^^^

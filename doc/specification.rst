@@ -97,28 +97,51 @@ longest wait from the doorbell     13    19
 Each held cycle, in which binding reads the memory of the append in the stage,
 adds one. Nothing else holds an append, since a refill read waits for appends.
 Without held cycles the registers ahead cannot all be full when a doorbell
-arrives, and the longest waits are 11 and 16 cycles. ``db_ready`` is low while
-the skid register holds a doorbell, at most 6 cycles in a row that are not
-held, or 3 without binding. The order windows of the interface specification,
-section Freeing and returning blocks, follow from the table. A post needs 3
-cycles to its write and is written at least 2 cycles before a return that it
-passes, so it can pass the return of a free accepted up to 19 - 5 = 14 cycles
-before it. A return needs 7 cycles, so it can pass a post whose doorbell came
-up to 13 - 9 = 4 cycles before its free. Held cycles up to the passed append
-add to both.
+arrives, and the longest waits are 11 and 16 cycles.
 
-Held cycles have no bound. Binding reads memory q mod 4 in the cycle after a
-packet of queue q starts, and again in the next cycle when the queue misses the
-engines and its ring holds two blocks or more. Starts are two cycles apart at
-the closest, so misses back to back on one memory take it in every cycle.
-One-beat packets rotating over nine to eleven queues of one memory keep this up
-with eight engines, because each queue is still in the write-back buffer when
-its turn comes and the table port needs one cycle per packet. With twelve or
-more queues in turn, the write-back buffer fills and spaces the starts.
-Accepted packets hold a memory until their rings are down to one block, and
-dropped ones (``rx_enable`` 0, or length 0) for as long as they come. Every
-post and return behind an append for that memory waits with it, and so do the
-doorbells behind them.
+Binding reads memory q mod 4 in the cycle after a packet of queue q starts, and
+again in the next cycle when the queue misses the engines and its ring holds two
+blocks or more. Starts are two cycles apart at the closest, so misses back to
+back on one memory could take it in every cycle (one-beat packets rotating over
+nine to eleven queues of one memory do, with eight engines). To keep that from
+holding an append for ever, an append that is held, and a refill read that waits
+for binding or for an append on its memory, keep the next packet start out
+(``start_hold``, which lowers ``rx_ready`` for a cycle where the next beat may
+start a packet). Binding then reads the memory for at most three cycles in a row
+from the append's first cycle in the stage: the second read of a start two
+cycles earlier, then both reads of a start in that first cycle. No later start
+can come in time. An append is thus held 3 cycles at most, and a refill read
+waits 4 cycles at most, since the append ahead of it is written by then and the
+next append cannot be written in the following cycle. Both terms of
+``start_hold`` come from registers, so a hit, which reads nothing, counts as a
+read too. ``make ring-wait-proof`` proves both bounds on the rings and the
+receive input by k-induction, and shows each one reached.
+
+Not every append can be held 3 cycles. A held append keeps starts out, so the
+appends loaded after it meet at most the two reads of one start, and counting
+3 held cycles for the first append and 2 for each later one gives
+13 + 3 + 6 x 2 = 28 cycles for a post and 19 + 3 + 9 x 2 = 40 for a return.
+``make doorbell-wait-proof`` proves the exact worst cases on the doorbell
+unit, the reclaim unit, the rings and the receive input: a post is written at
+most 26 cycles after its doorbell is accepted and a return at most 38 cycles
+after its free, ``db_ready`` is low at most 8 cycles in a row (3 without
+binding), and a transmit doorbell, with ``txdb_ready`` high, leaves the doorbell
+unit at most 9 cycles after it is accepted. Each bound is reached by a trace,
+and each fails on the RTL without ``start_hold``.
+
+The order windows of the interface specification, section Freeing and returning blocks, follow from the
+table. A post needs 3 cycles to its write and is written at least 2 cycles
+before a return that it passes, so it can pass the return of a free accepted up
+to 19 - 5 = 14 cycles before it. A return needs 7 cycles, so it can pass a post
+whose doorbell came up to 13 - 9 = 4 cycles before its free. Held cycles up to
+the passed append add to both, at most 26 - 13 = 13 for a post and 38 - 19 =
+19 for a return.
+
+A start kept out delays the next packet by a few cycles, and only while a post,
+a return or a refill waits for its memory. In ``rx_stale_read``, where every
+packet misses on one memory and refills keep coming, 152 of 270 starts came four
+cycles after the one before instead of two. Packets of 1,500 bytes start 24
+cycles apart, and the workload's receive rate is unchanged.
 
 A block is cut into 2 to 16 buffers of ``buffer_size``, which is 256 B to 2 KB.
 Each buffer starts with a 64-byte header line, and the packet follows at
@@ -212,7 +235,9 @@ evicted, bound again and popped its ring through. The read then landed as the
 read-ahead block of the slot's next pass, and the next pop could hand out a
 buffer of a block that was no longer in the ring. The functional ECO of
 release 1.1 added the cancel (test ``rx_stale_read``, model case
-``allocator_rtl_stale_read``).
+``allocator_rtl_stale_read``). A refill read now waits 4 cycles at most
+(section Blocks, rings and buffers), so it can no longer outlast 15 pops, and
+the cancel stays as a second guard.
 
 The tight case is a burst that has just bound its queue. Take 2 KB buffers and
 an empty context whose first packet decides in cycle t. Packets 1 and 2 go to
@@ -375,7 +400,9 @@ every packet misses, dropped packets included.
   two cycles apart.
 * Where the next beat may start a packet, ``rx_ready`` is also low while the
   write-back buffer is full or four decisions are pending (packets in cycles 1
-  to 3 and decisions waiting in the write builder).
+  to 3 and decisions waiting in the write builder), and in the cycle after one
+  in which an append or a refill read waits for its ring memory (section
+  Blocks, rings and buffers).
 * The beat queue holds 8 beats. A beat that leaves for the write lane still
   counts as held in its cycle, which keeps ``wr_ready`` out of ``rx_ready``, so
   an accepted packet of n data beats takes n + 1 cycles at ``rx`` as on the
@@ -1306,7 +1333,7 @@ pass on the current RTL with the figures below.
      - 1,500-byte packets over all 64 queues and transmit at once, both
        neighbors always ready, 2 KB buffers, ``max_payload`` and ``max_read``
        512 B. Its activity gives the power.
-     - ``rx_gbps`` and ``tx_gbps`` at least 504, measured 510.1 and 520.4
+     - ``rx_gbps`` and ``tx_gbps`` at least 504, measured 510.1 and 525.0
    * - ``+test=latency``
      - one packet on an idle block, on a queue never bound, a bound queue,
        a 64-byte packet and an evicted queue
@@ -1323,15 +1350,20 @@ pass on the current RTL with the figures below.
        which the run list has no room for)
      - no transfer accepted during reset, stated outcome after it,
        ``host_clk_stop_ns`` 47.6
-   * - ``+test=rx_drops``, then ``rx_burst``
+   * - ``+test=rx_drops``, then ``rx_burst``, then ``rx_ring_hold``
      - oversize packets, a ring that runs dry, ``rx_enable`` 0, a post to a
        full ring, bad doorbells, dropped packets at full rate. Then
        ``rx_burst``: after a host reset with 2 KB buffers, queues 5, 8 and 4
        bind one after another and queue 4 sends 12 packets of 64 bytes every
        two cycles, with one of queue 20 among them, while posts to queues 9
-       and 12 are placed at 15 different offsets
-     - counters and STATUS as the interface specification states, and no
-       drop in the bursts (the tight case of section Allocation engines)
+       and 12 are placed at 15 different offsets. Then ``rx_ring_hold``:
+       one-beat packets rotating over nine queues of ring memory 3, dropped
+       and then accepted, with six posts and a transmit doorbell among them
+     - counters and STATUS as the interface specification states, no drop
+       in the bursts (the tight case of section Allocation engines), and
+       the seven doorbells taken within 64 cycles while the packets go on
+       (``ring_hold_dropped_doorbell_cycles`` 16,
+       ``ring_hold_received_doorbell_cycles`` 17)
    * - ``+test=rx_chain``, then ``rx_refill``
      - 64-byte packets over 9 to 16 queues with 8 engines, back-to-back
        frees, a post and a return meeting, blocks over several passes, bursts
