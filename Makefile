@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci synth floorplan place cts route finish eco eco2 eco2-spacing eco3 eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock report-duty $(addprefix check-mode-,$(MODES))
+.PHONY: ci synth floorplan place cts route finish eco eco2 eco-spacing eco3 eco-route signoff ci-place clean-flow model picture report-place scan-shift report-clock report-duty $(addprefix check-mode-,$(MODES))
 
 synth floorplan place cts route finish:
 	$(ORFS) $@
@@ -109,9 +109,12 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/pdma/$(ECO_VARIANT)
 # (flow/analyses.mk), since sign-off times shift through the clock gates as
 # those do.
 ECO_LIBERTY = build/analyses/liberty
-# The second pass keeps the clock tree's wires (eco_route.tcl) and the sizes
-# of long nets' drivers (eco.tcl).
-ECO_KEEP_CLOCK_WIRES ?= 0
+# Both passes keep the clock tree's wires (eco_route.tcl), and end with the
+# spacing stage for the nets routed beside them. Run r25's first pass, which
+# laid the trunk and fishbone anew, took insertion from 369.4 to 400.2 ps;
+# with the wires kept it read 370.3 ps. The second pass keeps the sizes of
+# long nets' drivers too (eco.tcl).
+ECO_KEEP_CLOCK_WIRES ?= 1
 ECO_KEEP_LONG_DRIVERS ?= 0
 ECO_ENV = ECO_LIBERTY=$(abspath $(ECO_LIBERTY)) ECO_KEEP_CLOCK_WIRES=$(ECO_KEEP_CLOCK_WIRES) \
 	ECO_KEEP_LONG_DRIVERS=$(ECO_KEEP_LONG_DRIVERS)
@@ -129,6 +132,7 @@ eco:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/scripts/eco_shift.tcl RUN_LOG_NAME_STEM=6_0_eco_shift \
 	  $(ECO_ENV)
 	$(MAKE) eco-route
+	if [ "$(ECO_KEEP_CLOCK_WIRES)" = 1 ]; then $(MAKE) eco-spacing; fi
 
 eco-route:
 	rm -f $(ECO_RESULTS)/6_1_fill.odb
@@ -141,21 +145,19 @@ eco-route:
 # Second ECO pass, on the routed result of the first: it reads the
 # extraction of the first pass's route, which is the one sign-off reads, and
 # repairs what that route moved (run r24: setup -4.1 ps, hold -1.1 ps, 14 pins
-# over the slew limit on one rerouted net). It keeps the clock tree's wires,
-# which the first pass lays anew.
+# over the slew limit on one rerouted net).
 eco2:
 	$(MAKE) eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_KEEP_CLOCK_WIRES=1 ECO_KEEP_LONG_DRIVERS=1
-	$(MAKE) eco2-spacing ECO_KEEP_CLOCK_WIRES=1
 
-# Signal nets that the second pass routed nearer a kept wide clock wire than
-# the spacing table allows, routed again with the bands beside the wide wires
+# Signal nets that a pass routed nearer a kept wide clock wire than the
+# spacing table allows, routed again with the bands beside the wide wires
 # obstructed (flow/scripts/eco_spacing.tcl), then the final report and GDS
 # again when a net was routed. On run r24 the second pass left two such nets,
 # which sign-off's routing check found as M6 spacing markers.
-eco2-spacing:
-	rm -f $(FLAVOUR_INPUT)/eco_spacing.routed
-	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/scripts/eco_spacing.tcl RUN_LOG_NAME_STEM=6_0_eco_spacing $(ECO_ENV)
-	if [ -f $(FLAVOUR_INPUT)/eco_spacing.routed ]; then $(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds; fi
+eco-spacing:
+	rm -f $(ECO_RESULTS)/eco_spacing.routed
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=flow/scripts/eco_spacing.tcl RUN_LOG_NAME_STEM=6_0_eco_spacing $(ECO_ENV)
+	if [ -f $(ECO_RESULTS)/eco_spacing.routed ]; then $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds; fi
 
 # Threshold flavour pass on the routed result of the second pass (variant
 # eco3): setup paths under 3 ps get SL cells, with no routing

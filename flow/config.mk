@@ -45,12 +45,13 @@ export CLOCK_GATE_MIN_REGISTERS = 4
 
 # Floorplan
 # The outline comes from the synthesized cell and SRAM area of the RTL with
-# name-keeping synthesis (14,625.6 um2, plain flip-flops) at the
+# name-keeping synthesis (14,668.9 um2, plain flip-flops) at the
 # specification's 53% starting utilization, as a 4:1 strip on the row and
-# site grid: a core of 332.964 x 82.89 um (307 rows, 6,166 sites) at 52.993%,
-# inside a 2.16 um margin.
-export DIE_AREA = 0 0 337.284 87.21
-export CORE_AREA = 2.16 2.16 335.124 85.05
+# site grid: a core of 333.936 x 82.89 um (307 rows, 6,184 sites) at 52.995%,
+# inside a 2.16 um margin. The die, 29,499.3 um2, leaves 0.7 um2 to the
+# 29,500 um2 goal.
+export DIE_AREA = 0 0 338.256 87.21
+export CORE_AREA = 2.16 2.16 336.096 85.05
 export MACRO_PLACEMENT_TCL = $(SCRIPTS_HOME)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
