@@ -129,6 +129,14 @@ r24, ECO        8           make signoff, route     -66.8     -0.45       -9.8  
 r24, eco3       8           ECO in three passes     +14.4     0           +2.6     0         0 / 2  two M6 spacing markers at the
                                                                                                     kept trunk; SIGNOFF FAIL:
                                                                                                     routing only
+r25             8           detailed route          -15.8     -0.06       -3.2     0         0      RTL with the ring fix, 53.15%
+                                                                                                    of the 332.964 um core
+r25, eco3       8           ECO in three passes     +9.8      0           -0.7     0         0 / 0  insertion 400.4 ps; slack
+                                                                                                    fails on shift hold
+r25, ecok       8           first ECO pass, clock   +10.9     0           +8.0     0         0      trial: insertion 370.3 ps
+                            wires kept
+ciw             8           global placement        n/a       n/a         n/a      n/a       n/a    333.936 um core, 52.995%,
+                                                                                                    floorplan check passed
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock
@@ -169,7 +177,15 @@ e6e8f9b; its hold column is shift at FF. Runs ``r23`` and ``r24`` are
 ``make signoff`` at 10 threads from clean checkouts of commits 423cd6d and
 354d3f8; their slack is sign-off's, and run ``r23``'s hold column is the ECO
 session's, since its sign-off reported no hold failure before it was
-stopped.
+stopped. Run ``r25`` is the flow of commit 10c805b at 10 threads in a clean
+checkout, its last two ECO steps at commit 2035b1f; its detailed route row
+gives the first ECO session's reading of the routed extraction, and its
+``eco3`` hold column is shift at FF. Run ``ecok`` is a trial of the first
+ECO pass on run ``r25``'s routed database with the clock tree's wires kept,
+its figures the ECO session's; the same pass as variant ``eco`` of run
+``r25k`` was stopped by the kernel for memory while the sign-off of run
+``r25`` ran beside it. Run ``ciw`` is ``make ci-place`` at 3 threads on the
+wider core of commit c5bcbc8.
 
 Records
 -------
@@ -195,3 +211,4 @@ Records
 * `Duty-cycle distortion of the forwarded clocks, and an inverted trunk <r19_duty_cycle.rst>`_
 * `Functional ECO 1 on release 1.0's layout <r20_functional_eco1.rst>`_
 * `Release 1.2: three port faults and the clock report, in a new layout <r23_release_1_2.rst>`_
+* `Release 1.2: ring memory access bounded, in run r25 <r25_ring_access.rst>`_

@@ -9,72 +9,82 @@ descriptor reads and packet reads, whose completions go down to the packet
 buffer. The block is implemented flat in ASAP7 at 1.0625 GHz (SS, 0.63 V,
 100 C) with OpenROAD-flow-scripts, with eight SRAM macros.
 
-![Routed layout of pdma, run r24](doc/pictures/pdma_routed.png)
+![Routed layout of pdma, run r25](doc/pictures/pdma_routed.png)
 
-Routed layout of run `r24` after its ECO in three passes (`make picture
-RUN=r24 VARIANT=eco3`), release 1.2's layout, which has not passed
-sign-off: a 4:1
-strip of 337 x 87 um routed on M2 to M7, the receive side's ring, table and
-counter memories in the west, the tag memory and descriptor store in the
-east.
+Routed layout of run `r25` after its ECO in three passes (`make picture
+RUN=r25 VARIANT=eco3`), release 1.2's layout, which has not passed
+sign-off: a 4:1 strip of 337 x 87 um routed on M2 to M7, the receive side's
+ring, table and counter memories in the west, the tag memory and descriptor
+store in the east.
 
 ## Targets and results
 
-The release 1.2 column comes from run `r24`: `make signoff RUN=r24
-NUM_CORES=10` at 10 threads from a clean checkout of commit 354d3f8 up to
-its routed database, then the ECO in three passes of commit 3f44ff4 (`make
-eco`, `make eco2`, `make eco3`) and the sign-off steps of `make signoff` on
-variant `eco3`, run by hand (run record "Release 1.2: three port faults and
-the clock report, in a new layout", section "The ECO of run r24 in three
-passes"). Its sign-off ended SIGNOFF FAIL on `routing` alone (two M6 spacing
-markers), so release 1.2 is not signed off (see Status). The release 1.1
-column is functional ECO 1 on release 1.0's layout (run `r20`, flow variant
-`eco1`, at commit 54c8390). The last column names the check.
+The release 1.2 column comes from run `r25`: the flow of commit 10c805b at
+10 threads in a clean checkout (`make finish`, `make eco`, `make eco2`),
+then the spacing stage and `make eco3` at commit 2035b1f, the views, the
+whole sign-off of variant `eco3` with `--record` and the project's own
+scripts, each run by hand in the order of `make signoff` (run record
+"Release 1.2: ring memory access bounded, in run r25"). The RTL of those
+commits differs from this one's only in a comment. Its sign-off failed
+`slack` on one shift hold endpoint, with 28 checks passed and `faults`
+still running when this was written, so release 1.2 is not signed off (see
+Status). The flow has changed since (commit c5bcbc8): the core is 18 sites wider and both ECO
+passes keep the clock tree's wires, and no routed run has used it yet. The
+release 1.1 column is functional ECO 1 on release 1.0's layout (run `r20`,
+flow variant `eco1`, at commit 54c8390). The last column names the check.
 
-| target | limit | release 1.2 (run `r24`) | release 1.1 (run `r20`, `eco1`) | check |
+| target | limit | release 1.2 (run `r25`) | release 1.1 (run `r20`, `eco1`) | check |
 |---|---|---|---|---|
 | receive throughput, 1,500-byte packets | at least 504 Gb/s | 510.1 Gb/s | 510.1 Gb/s | bench `+test=workload` |
 | transmit throughput, 1,500-byte packets | at least 504 Gb/s | 525.0 Gb/s | 525.0 Gb/s | bench `+test=workload` |
 | receive latency, first beat to write request | at most 7 cycles | 5 cycles | 5 cycles | bench `+test=latency` |
 | shortest `host_clk` phase over five switches each way, RTL | at least 470 ps | 470 ps | 470 ps | bench `+test=rate_switch` |
-| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 443.9 ps at SS, 455.6 ps at FF by static timing: not met | 443.5 ps low at SS, 457.3 ps at FF: not met | `make rate-switch-gate`, `make report-duty` |
+| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 442.4 ps low at SS, 455.0 ps at FF; 440.9 and 452.2 ps by static timing: not met | 443.5 ps low at SS, 457.3 ps at FF: not met | `make rate-switch-gate`, `make report-duty` |
 | RTL lines / branches covered | 90% / 90% | 100% / 99.83% | 100% / 99.83% | sign-off `coverage` |
 | mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | 96.7% (29 of 30) / 95% (19 of 20) | sign-off `mutants` |
 | bench on the synthesized and routed netlists | every run passes | 24 of 24 | 24 of 24 | sign-off `gatesim` |
-| no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed (RTL at commit 3061cf4) | 216 checks passed | `make reset-xcheck` |
+| no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed | 216 checks passed | `make reset-xcheck` |
 | registers whose next state matches the RTL | every register | passed | passed | sign-off `rtl` |
-| placed setup slack, fast mode, SS | no worse than -47 ps | +6.7 ps | +8.2 ps (release 1.0's placement) | flow, detailed placement |
-| starting utilization | 53% | 52.993% | 52.995% | flow, floorplan check |
+| placed setup slack, fast mode, SS | no worse than -47 ps | +4.9 ps | +8.2 ps (release 1.0's placement) | flow, detailed placement |
+| starting utilization | 53% | 53.15% on release 1.2's outline: not met (52.995% on the flow's present outline) | 52.995% | flow, floorplan check |
 | die area | at most 29,500 um2 | 29,414.5 um2 | 29,400.4 um2 | sign-off `goals` |
-| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | +14.4 ps (fast at SS) | +10.1 ps (fast at SS) | sign-off `slack` |
-| hold slack, every mode and corner | at least 0 | +2.6 ps | +3.7 ps (shift at FF) | sign-off `slack` |
+| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | +9.8 ps (fast at SS) | +10.1 ps (fast at SS) | sign-off `slack` |
+| hold slack, every mode and corner | at least 0 | -0.7 ps, one endpoint (output `host_clk_south`, shift at FF): not met; +8.1 ps in the fast and slow modes | +3.7 ps (shift at FF) | sign-off `slack` |
 | slew, capacitance, fanout | Liberty and SDC limits | passed at every corner | passed at every corner | sign-off `electrical` |
-| `host_clk` skew, fast / slow rate | at most 80 ps | 65.8 / 65.8 ps | 52.0 / 53.1 ps | `make report-clock` |
-| `host_clk` insertion, fast / slow rate | at most 350 ps | 378.1 / 375.4 ps: not met | 374.1 / 371.9 ps: not met | `make report-clock` |
+| `host_clk` skew, fast / slow rate | at most 80 ps | 74.7 / 76.1 ps | 52.0 / 53.1 ps | `make report-clock` |
+| `host_clk` insertion, fast / slow rate | at most 350 ps | 400.4 / 398.2 ps: not met (369.4 ps routed, before the ECO) | 374.1 / 371.9 ps: not met | `make report-clock` |
 | clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | passed | passed | sign-off `clocks` |
 | constraints read and no easier than the specification | sign-off `sdc` | passed | passed | sign-off `sdc` |
-| SLVT share of instances | at most 28% | 6.4% | 5.8% | `make report-clock` |
+| SLVT share of instances | at most 28% | 6.3% | 5.8% | `make report-clock` |
 | global route overflow | none | 0 | 0 (ECO route) | flow, global route |
-| detailed route violations | none | 0 from the router in the flow and the three ECO passes; sign-off `routing`: 2 M6 spacing markers at the kept trunk, fails | 0 from the router; sign-off `routing` passed | flow, ECO, sign-off `routing` |
+| detailed route violations | none | 0 from the router in the flow and the ECO passes; sign-off `routing` passed | 0 from the router; sign-off `routing` passed | flow, ECO, sign-off `routing` |
 | DRC with the kit's deck | no class beyond a stock block's | passed | passed | sign-off `drc` |
 | LVS | clean | passed | passed | sign-off `lvs` |
 | static IR drop on the workload | at most 3% | passed (sign-off `ir`) | 2.60% (18.2 mV) on VDD | sign-off `ir` |
-| power on the workload, TT | | 76.76 mW | 76.86 mW | sign-off `power` |
+| power on the workload, TT | | passed (sign-off `power`) | 76.86 mW | sign-off `power` |
 | scan shift through all 16 chains | every bit | 16 chains passed, 1,054 cycles | 16 chains passed, 1,052 cycles | `make scan-shift` |
+| wait of a ring access / post to its write / `db_ready` low in a row | 3 or 4 / 26 / 8 cycles (interface specification) | proven | no bound | `make ring-wait-proof`, `make doorbell-wait-proof` |
 
 ## Status
 
-**Release 1.2 is not signed off.** Its sources carry the three fixes and
-their tests, which pass with every other bench run. Its layout, run `r24`
-after the ECO in three passes (variant `eco3`), passed 29 sign-off checks,
-timing among them (setup +14.4 ps, hold +2.6 ps, slew passed, gatesim 24 of
-24, faults 12 of 12), and failed `routing` on two M6 spacing markers between
-kept trunk wires and two nets that the second ECO pass routed beside them
-(`ECO_KEEP_CLOCK_WIRES`). `runs/signoff.csv` holds that sign-off's figures.
-`host_clk` insertion (378.1 ps) and the phase at the ports (443.9 ps at SS)
-stay listed misses, and `make report-clock` and `make report-duty` fail on
-them. `make rate-switch-gate` and `make analyses` on variant `eco3` had not
-ended when this status was written.
+**Release 1.2 is not signed off.** Its sources carry four fixes and their
+tests, which pass with every other bench run: the three port faults of
+release 1.1 and the ring memory access that binding reads could hold
+without bound. Its layout, run `r25` after the ECO in three passes (variant
+`eco3`), passed 28 sign-off checks, routing among them with no marker at
+the kept trunk (setup +9.8 ps, slew passed, gatesim 24 of 24, bench 18 of
+18, coverage and mutants passed), and failed `slack` on shift hold at FF,
+-0.7 ps at the output `host_clk_south`; `faults` had not ended when this
+was written, and `runs/signoff.csv` still holds run `r24`'s figures.
+The project's own scripts fail on three listed misses: the starting
+utilization on release 1.2's outline (53.15%, since the fixed RTL
+synthesized 43 um2 larger), `host_clk` insertion (400.4 ps, of which the
+first ECO pass's new trunk route took 31 ps) and the phase at the ports
+(442.4 ps at SS). The flow now has an outline at
+52.995% and keeps the clock tree's wires in both ECO passes (a trial pass
+on run `r25` read 370.3 ps of insertion), and the next step is a run of
+`make signoff` in one piece on it. `make analyses` was not run on run
+`r25`.
 
 **Release 1.1**, functional ECO 1 on release 1.0's layout, is the signed-off
 release, at commit 54c8390. Its database (flow variant `eco1` of run `r20`,
@@ -91,46 +101,47 @@ it again with the same netlist and SPEF sums and ended SIGNOFF PASS.
 
 Closed: the specification, the interface specification, the integration
 notes and the review record; the Murphi models, with the allocator as built;
-the whole RTL at full size, with six changes after freeze; the
+the whole RTL at full size, with seven changes after freeze; the
 self-checking testbench with 12 runs, which pass on the RTL; constraints
 for the three modes; the flow to GDS with its own floorplan, pin,
 power-grid, scan swap, stitch and ordering, clock tree, route and ECO
 scripts; the scan shift simulation and the four-state reset check; the CI
 path; releases 1.0 and 1.1 under sign-off's release bars. For release 1.2:
-the three port faults of release 1.1 fixed in the sources, each with a test
-that fails on release 1.1's RTL and passes now and a sign-off fault that
-takes the fix out again; `make report-clock` and `make report-duty` failing
-on a missed target, with `make report-clock-cases`; the documents' figures
-and rules that the interface review found false or missing; a floorplan at
-53% of the current synthesized area; the views rules of release 1.1 for the
-current release.
+the three port faults of release 1.1 and the unbounded ring wait fixed in
+the sources, each with a test that fails on the RTL before its fix and
+passes now and a sign-off fault that takes the fix out again, and the ring
+and doorbell wait bounds proven by k-induction; `make report-clock` and
+`make report-duty` failing on a missed target; the documents' figures and
+rules that the interface review found false or missing; the ECO's spacing
+stage; the views rules of release 1.1 for the current release.
 
 Open:
 
-* Release 1.2's layout and sign-off. Run `r24`'s variant `eco3` fails only
-  `routing`: two M6 spacing markers at the kept trunk
-  (`host_trunk_1_clk` beside net12331, `host_trunk_centre_clk` beside
-  net10114). The next step is a spacing stage that routes those two nets
-  again away from the trunk, as functional ECO 1's did, and the whole
-  sign-off of the result with `--record`.
-* `host_clk` insertion, 378.1 / 375.4 ps on run `r24` against 350 ps (374.0
-  ps on run `r20`) after three attempts. The ECO routes the trunk and
-  fishbone nets again, and the router puts jogs to minimum-width M5 into
-  them.
-* The shortest `host_clk` phase at the ports with SDF delays, 444.3 ps at
-  SS and 457.0 ps at FF on run `r24` (443.5 and 457.3 ps on run `r20`)
+* Release 1.2's layout and sign-off. Run `r25`'s variant `eco3`
+  fails `slack` on one shift hold endpoint (-0.7 ps at FF). The next step is `make signoff` in one piece on the
+  present flow (wider core, clock tree wires kept in both ECO passes) and
+  the whole sign-off of its result.
+* The starting utilization of run `r25`, 53.15% against 53% on release
+  1.2's outline. The present outline gives 52.995% and passed the floorplan
+  check on its placement, but has no routed run.
+* `host_clk` insertion, 400.4 / 398.2 ps on run `r25` against 350 ps (378.1
+  ps on run `r24`, 374.0 ps on run `r20`) after three attempts. The routed
+  tree read 369.4 ps, and the first ECO pass laid the trunk and fishbone
+  anew with jogs; with their wires kept, as the flow now does, it read
+  370.3 ps.
+* The shortest `host_clk` phase at the ports with SDF delays, 442.4 ps at
+  SS and 455.0 ps at FF on run `r25` (444.3 and 457.0 ps on run `r24`)
   against 470 ps, from duty-cycle distortion along the tree. A trunk that
   carries the clock inverted reached 464.1 ps on run `r21` and failed
   sign-off.
-* A post or a return of a block can wait without limit behind packets that
-  hold a ring memory (Known weaknesses).
 
 ## Release 1.2
 
-Release 1.2 is a new layout, run `r24`, whose sources carry three fixes of
-faults at release 1.1's ports and functional ECO 1's fix of the stale ring
-read (run record "Release 1.2: three port faults and the clock report, in a
-new layout"). What changed from release 1.1:
+Release 1.2 is a new layout, run `r25`, whose sources carry four fixes of
+faults of release 1.1 and functional ECO 1's fix of the stale ring read (run
+records "Release 1.2: three port faults and the clock report, in a new
+layout" and "Release 1.2: ring memory access bounded, in run r25"). What
+changed from release 1.1:
 
 * a `max_payload` write during a packet acts from the next packet, so every
   write request's beats agree with its byte count (review row R48,
@@ -142,19 +153,24 @@ new layout"). What changed from release 1.1:
   power-up with a rate gate enable set and its clock stopped; in
   mid-traffic they now fall with the pin, asynchronously to `host_clk`
   (R50, `power_up_enable_set`);
-* `make report-clock` and `make report-duty` fail when a target is missed,
-  and `make report-clock-cases` shows the judgement failing on missed
-  figures (R51);
+* a post, a return or a refill read that waits for a ring memory keeps the
+  next packet start out, so under any traffic a post is written within 26
+  cycles of its doorbell, a return within 38 of its free, and `db_ready` is
+  low at most 8 cycles in a row (R52, `rx_ring_hold`, `make
+  ring-wait-proof`, `make doorbell-wait-proof`);
+* `make report-clock` and `make report-duty` fail when a target is missed
+  (R51);
 * the core is three sites wider (332.964 um), since the fixes took the
   synthesized area over 53% of the old core;
+* the second ECO pass ends with a spacing stage that routes again the nets
+  laid too near a kept wide clock wire;
 * the views hold an early and a late timing model per mode and corner, as
   release 1.1's did.
 
 The specification, interface specification and integration notes also
 state the transmit latencies that the design has (7 cycles from a doorbell
-to its batch read, 4 from a completion beat to `tx`), the post and return
-windows with the held cycles of a busy ring memory, and the port rules that
-were missing.
+to its batch read, 4 from a completion beat to `tx`), the bounds of the post
+and return windows and of `db_ready`, and the port rules that were missing.
 
 ## Release 1.0
 
@@ -221,7 +237,7 @@ What it holds:
 
 ## RTL after freeze
 
-The RTL was frozen at commit a24900f. Six changes followed, each with a
+The RTL was frozen at commit a24900f. Seven changes followed, each with a
 failing test as its reason:
 
 | commit | change | reason |
@@ -232,6 +248,7 @@ failing test as its reason:
 | 05bc171 | `clk_rst_n` sets the host hold and clears the clock-ok synchronizers from the pin's fall, whatever the rate gate enables hold | `power_up_enable_set`, which fails on release 1.1's RTL |
 | 05f4a1a | the write builder keeps a packet's request size from its first beat | `wr_payload_change`, which fails on release 1.1's RTL |
 | 81c2e72 | the transmit readers take the read size once, when they measure a read, and carry it through plan and splitter | `tx_read_size_change`, which fails on release 1.1's RTL |
+| 193ad68 | an append or a refill read that waits for a ring memory keeps the next packet start out | `rx_ring_hold`, which fails on the RTL before it |
 
 | item | value |
 |---|---|
@@ -239,7 +256,7 @@ failing test as its reason:
 | synthesized cells and area (plain flip-flops, with the 8 SRAMs, names kept) | 69,154 cells, 14,625.6 um2 |
 | core | 332.964 x 82.89 um, 27,599.4 um2 (307 rows, 6,166 sites) |
 | die | 337.284 x 87.21 um, 29,414.5 um2 (goal at most 29,500) |
-| starting utilization | 52.993% |
+| starting utilization | 53% | 53.15% on release 1.2's outline: not met (52.995% on the flow's present outline) | 52.995% | flow, floorplan check |
 | scan chains | 16 of 973 or 974 flip-flops, 1 lockup latch, ordered by clock leaf after the tree |
 
 The outline is the narrowest 307-row core on the site grid at which the
@@ -262,15 +279,21 @@ and outline).
   with its clock stopped through the ports, by stopping a running rate
   clock, since the bench cannot set a flip-flop inside the block; a random
   power-up state is reached only by sign-off's `gatesim` starts.
-* A post or a return of a block can wait without limit: packets that read
-  one ring memory in every cycle (one-beat packets rotating over nine to
-  eleven queues of one memory, dropped or with two blocks or more in their
-  rings) hold the append stage, and `db_ready` stays low as long. A
-  simulation outside the bench held a post 19,955 cycles. The interface
-  specification states the windows with these held cycles; the design was
-  not changed. The bench's reference model still settles a post 16 cycles
-  and a return 32 cycles after its doorbell, and fails a run in which
-  `db_ready` is low 16 cycles in a row, which no bench run reaches.
+* The bench's reference model settles a post 16 cycles and a return 32 cycles
+  after its doorbell, inside the interface specification's bounds of 26 and
+  38 cycles, and fails a run in which `db_ready` is low 16 cycles in a row.
+  No bench run reaches a longer wait, so the model is tighter than the
+  specification there.
+* The rings still cancel a held refill read when a pop takes its slot, but a
+  refill read now waits 4 cycles at most, far fewer than the 15 pops after
+  which its tag could match again. `rx_stale_read` no longer reaches the
+  stale read, and the fault that takes the cancel out (`cx_no_cancel`) fails
+  no run, so it is out of sign-off's faults. The Murphi allocator model has
+  no start hold and still needs the cancel.
+* `make ring-wait-proof` and `make doorbell-wait-proof` prove the wait
+  bounds on the receive units around the ring memories, with the
+  allocator's stage 1 stood in for, engine reads and pops left free and the
+  memories' data left free. They do not cover the block's top level.
 * `max_payload` acts from the next packet and `max_read` from the next read
   measured. The reference model treats a CONTROL write while receive
   packets are pending as a fault and splits a read at the size of its first
@@ -336,13 +359,16 @@ and outline).
   (review row R39). No pin of them lost its access points on run `r19`,
   but the retry that would then route them again is the same incremental
   route that lengthened one on run `r18`.
-* The ECO also routes again every net with a non-default rule, since the
-  router does not hold new wires to a kept wide wire's spacing (review row
-  R38). It routes the trunk and fishbone around the wires already there, and
-  on run `r17` it put jogs to minimum-width M5 into them, which cost about
-  10 ps of insertion.
-* Shift hold at FF is met by 3.6 ps on run `r19` (output hold at
-  `host_clk_south`; 4.3 ps at `cpl_data[224]`), where the ECO's shift
+* Both ECO passes keep the clock tree's wires, and the spacing stage routes
+  again the signal nets that their routes lay nearer a kept wide wire than
+  the spacing table allows, since the router does not hold new wires to
+  that spacing (review row R38). This replaces a first pass that routed the
+  trunk and fishbone again, which cost 10 ps of insertion on run `r17` and
+  31 ps on run `r25`. Only the first pass has run so (a trial on run
+  `r25`), and no sign-off has read its result.
+* Shift hold at FF fails by 0.7 ps on run `r25` and was met by 3.6 ps on
+  run `r19`, in both at the output `host_clk_south` (4.3 ps at
+  `cpl_data[224]` on run `r19`), where the ECO's shift
   session repairs to 8 ps. What the route and the sizing around it took was
   not traced.
 * The ECO gives the forwarded clock buffers the slowest threshold flavour to
@@ -357,7 +383,7 @@ and outline).
 
 ## Hand-off views
 
-`make views RUN=r24 VARIANT=eco3` writes the block's views into
+`make views RUN=r25 VARIANT=eco3` writes the block's views into
 `build/views`, and `make views-update` copies those that are committed into
 `views/`: the LEF abstract, the pin order, the constraints of each mode, and
 for the fast and slow modes at SS, TT and FF a late and an early Liberty
@@ -370,7 +396,7 @@ the block by `tests/views/check_model.tcl` and timed in a small parent by
 commit, and `views/checksums.txt` gives their SHA-256; the GDS view has the
 flow's dates cleared, so its sum repeats on a rebuild of the same layout.
 Sign-off's `rebuilt` check compares the committed views with those it finds
-built. The committed views are those of run `r24`, whose layout has not
+built. The committed views are those of run `r25`, whose layout has not
 passed sign-off; release 1.1's are in `views/eco1/` at commit 54c8390. The models carry no OCV. The constraints source the sign-off
 command's own `sdc.tcl`, which a parent needs too. Integration is described
 in the integration notes (doc/integration.rst).
@@ -379,7 +405,8 @@ in the integration notes (doc/integration.rst).
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog 13, ImageMagick for `make picture` and,
+OpenROAD, Verilator, Icarus Verilog 13, SymbiYosys with yices for `make
+ring-wait-proof`, ImageMagick for `make picture` and,
 for `make model`, the Debian package `rumur`. Only SIGNOFF PASS counts as
 signed off.
 
@@ -387,13 +414,14 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the two wait proofs, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/$(RUN)` (default `base`), at `NUM_CORES` threads (default 8) |
 | `make eco`, `make eco-route` | the ECO on the routed database of `RUN`, into flow variant `eco`: slew and setup by sizing and hold in the flow's constraints, hold in shift, one incremental route of both, final report and GDS; `eco-route` starts again from the route. `ECO_FROM` and `ECO_VARIANT` name the variant it starts from and the one it writes, for a second pass |
-| `make eco2`, `make eco3` | the second ECO pass on the first pass's routed result (variant `eco2`, clock tree wires kept), and a threshold-flavour pass on its routed result that routes nothing (variant `eco3`); `make signoff` runs all three and signs off `eco3` |
+| `make eco2`, `make eco3` | the second ECO pass on the first pass's routed result (variant `eco2`, clock tree wires kept), which ends with the spacing stage (`make eco2-spacing`: nets laid too near a kept wide clock wire are routed again), and a threshold-flavour pass on its routed result that routes nothing (variant `eco3`); `make signoff` runs all three and signs off `eco3` |
 | `make signoff` | the flow from a clean checkout to GDS, the ECO, the views, the whole sign-off of the ECO's database (of the routed one with `SIGNOFF_VARIANT=base`), which renews `runs/signoff.csv`, and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level, the duty-cycle report and the analyses. It fails if any of them fails |
 | `make report-place`, `make report-clock` | placed slack; the clock report of the final database (`VARIANT=eco3` for the ECO's), which fails when a target is missed |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation of the final netlist (`VARIANT=eco` for the ECO's); the four-state reset check |
+| `make ring-wait-proof`, `make doorbell-wait-proof` | k-induction proofs (sby, yices): an append waits at most 3 cycles and a refill read at most 4 at a ring memory; a post is written within 26 cycles of its doorbell, a return within 38 of its free, `db_ready` is low at most 8 cycles in a row and a transmit doorbell leaves within 9; each bound shown reached |
 | `make rate-switch-gate` | the rate switch of the routed clock cone with SDF delays at SS and FF, in Icarus |
 | `make report-duty` | the forwarded clocks' duty-cycle distortion by static timing, stage by stage from `clk_g5` to each port, at SS, TT and FF, of the final database or of `CLOCK_ODB`, which fails when a phase is under the limit |
 | `make analyses` | rate mux paths in both modes, port slack by edge, pins by edge and power by SRAM, into tables under `runs/` (`POWER_SIGNOFF` names the sign-off folder whose power it reads) |
