@@ -116,7 +116,14 @@ slew, LVS, DRC, IR drop, equivalence, ``rtl``, bench 18 of 18, gatesim 24 of
   fail output_hold/shift/FF: -0.000719 ns (at least 0), scan_clk to host_clk_south; 1 of 1273 endpoints miss
 
 The ECO's shift session had read +1.6 ps there after its route. ``faults``
-had not ended when this record was written.
+failed without a verdict. Its bench builds ran ten at a time beside the ECO
+trial and the own scripts, and each one stopped at the command's limit::
+
+  make had not finished after 60 minutes (patience = 3 ...)
+
+The run was stopped before the last two faults were built, so it wrote no
+figures and ``runs/signoff.csv`` still holds run ``r24``'s. On run ``r24``
+the same check passed in 103 minutes with nothing else running.
 
 ``host_clk`` insertion grew with the ECO. ``make report-clock`` read:
 

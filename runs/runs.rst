@@ -132,7 +132,8 @@ r24, eco3       8           ECO in three passes     +14.4     0           +2.6  
 r25             8           detailed route          -15.8     -0.06       -3.2     0         0      RTL with the ring fix, 53.15%
                                                                                                     of the 332.964 um core
 r25, eco3       8           ECO in three passes     +9.8      0           -0.7     0         0 / 0  insertion 400.4 ps; slack
-                                                                                                    fails on shift hold
+                                                                                                    fails on shift hold, faults
+                                                                                                    on time-outs
 r25, ecok       8           first ECO pass, clock   +10.9     0           +8.0     0         0      trial: insertion 370.3 ps
                             wires kept
 ciw             8           global placement        n/a       n/a         n/a      n/a       n/a    333.936 um core, 52.995%,

@@ -26,9 +26,9 @@ whole sign-off of variant `eco3` with `--record` and the project's own
 scripts, each run by hand in the order of `make signoff` (run record
 "Release 1.2: ring memory access bounded, in run r25"). The RTL of those
 commits differs from this one's only in a comment. Its sign-off failed
-`slack` on one shift hold endpoint, with 28 checks passed and `faults`
-still running when this was written, so release 1.2 is not signed off (see
-Status). The flow has changed since (commit c5bcbc8): the core is 18 sites wider and both ECO
+`slack` on one shift hold endpoint and `faults`, whose bench builds all ran
+past their time-out, with 28 checks passed, so release 1.2 is not signed
+off (see Status). The flow has changed since (commit c5bcbc8): the core is 18 sites wider and both ECO
 passes keep the clock tree's wires, and no routed run has used it yet. The
 release 1.1 column is functional ECO 1 on release 1.0's layout (run `r20`,
 flow variant `eco1`, at commit 54c8390). The last column names the check.
@@ -74,8 +74,12 @@ without bound. Its layout, run `r25` after the ECO in three passes (variant
 `eco3`), passed 28 sign-off checks, routing among them with no marker at
 the kept trunk (setup +9.8 ps, slew passed, gatesim 24 of 24, bench 18 of
 18, coverage and mutants passed), and failed `slack` on shift hold at FF,
--0.7 ps at the output `host_clk_south`; `faults` had not ended when this
-was written, and `runs/signoff.csv` still holds run `r24`'s figures.
+-0.7 ps at the output `host_clk_south`. `faults` failed without a
+verdict: each fault's bench build, ten of them side by side with the ECO
+trial and the own scripts on the machine, passed the command's 60-minute
+time-out, and the run was stopped before it ended, so `runs/signoff.csv`
+still holds run `r24`'s figures. The bench run that the new fault
+`no_start_hold` names fails on the RTL before the ring fix (run record).
 The project's own scripts fail on three listed misses: the starting
 utilization on release 1.2's outline (53.15%, since the fixed RTL
 synthesized 43 um2 larger), `host_clk` insertion (400.4 ps, of which the
@@ -118,7 +122,8 @@ stage; the views rules of release 1.1 for the current release.
 Open:
 
 * Release 1.2's layout and sign-off. Run `r25`'s variant `eco3`
-  fails `slack` on one shift hold endpoint (-0.7 ps at FF). The next step is `make signoff` in one piece on the
+  fails `slack` on one shift hold endpoint (-0.7 ps at FF), and `faults`
+  ran past its time-out on a loaded machine. The next step is `make signoff` in one piece on the
   present flow (wider core, clock tree wires kept in both ECO passes) and
   the whole sign-off of its result.
 * The starting utilization of run `r25`, 53.15% against 53% on release
