@@ -483,7 +483,8 @@ reset                   effect
 a clock edge. Ready and valid outputs fall two to three cycles after
 ``host_rst_n`` falls, and rise again three to four cycles after it rises. Under
 ``clk_rst_n`` they fall with the pin, ``host_clk`` stops 47.5 to 51.8 ns after
-the fall, and the ready outputs rise 59.3 to 79.1 ns after the pin rises.
+the fall (at any time up to 51.8 ns after it when ``rate_sel`` changes while the
+pin is low), and the ready outputs rise 59.3 to 79.1 ns after the pin rises.
 ``clk_rst_n`` must stay low for at least 30 ns while ``clk_g5`` and ``clk_g4``
 run. ``host_rst_n`` and ``cfg_rst_n`` must stay low for at least three cycles
 of their clock.

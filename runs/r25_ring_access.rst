@@ -47,8 +47,8 @@ append's first cycle in the stage can still read the memory, in three cycles
 at most, and no later start comes in time. The specification's section
 Blocks, rings and buffers derives the bounds, and the interface
 specification states them: an append is held 3 cycles at most, a refill read
-waits 4 at most, a post is written within 34 cycles of its doorbell and a
-return within 49 of its free.
+waits 4 at most, a post is written within 26 cycles of its doorbell and a
+return within 38 of its free.
 
 ``make ring-wait-proof`` proves the two port bounds by k-induction on the
 rings and the receive input, with the allocator's stage 1 stood in for and
