@@ -295,12 +295,14 @@ for the packet after that to be accepted. A post counts for every packet whose
 first beat is accepted 26 or more cycles after the post doorbell, or 13 or more
 cycles after it plus the held cycles before the block joins its ring. A packet
 that arrives sooner may or may not see the new block. Posts and returns join the
-rings one at a time, and a cycle is held when packets read the ring memory that
+rings one at a time, and a cycle is held when packets use the ring memory that
 the post or return next in line needs. The ring of queue q lies in memory q mod
-4, which every packet of queue q, dropped or not, reads in the cycle after its
+4, which every packet of queue q, dropped or not, uses in the cycle after its
 first beat is accepted, and in the cycle after that too when the queue holds no
-engine and its ring holds two blocks or more. A held post or return keeps the
-next packet start out, so each is held 3 cycles at most.
+engine and its ring holds two blocks or more. A post or return held by a packet
+whose queue holds no engine keeps the next packet start out, and one held by a
+packet whose queue holds an engine is written in the next cycle, so each is held
+3 cycles at most, and packets on queues that hold engines keep their rate.
 
 Receive packets
 ^^^^^^^^^^^^^^^
@@ -315,8 +317,9 @@ A packet that meets both conditions counts under RX_DROPS_LENGTH only. A
 dropped packet's beats are still accepted at full rate. ``rx_ready`` never
 falls because one queue lacks buffers, only while the write lane or the
 allocator's table port is busy, and between packets for a cycle after each
-cycle in which a post, a return or an engine's ring read waits for its ring
-memory (section Buffers and blocks).
+cycle in which a post, a return or an engine's ring read waits for a packet of
+a queue that holds no engine, or an engine's ring read waits for a post or
+return, on its ring memory (section Buffers and blocks).
 
 An accepted packet of length L to buffer B with next buffer N becomes these write
 requests, in this order:

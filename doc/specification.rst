@@ -99,27 +99,36 @@ adds one. Nothing else holds an append, since a refill read waits for appends.
 Without held cycles the registers ahead cannot all be full when a doorbell
 arrives, and the longest waits are 11 and 16 cycles.
 
-Binding reads memory q mod 4 in the cycle after a packet of queue q starts, and
-again in the next cycle when the queue misses the engines and its ring holds two
-blocks or more. Starts are two cycles apart at the closest, so misses back to
-back on one memory could take it in every cycle (one-beat packets rotating over
-nine to eleven queues of one memory do, with eight engines). To keep that from
-holding an append for ever, an append that is held, and a refill read that waits
-for binding or for an append on its memory, keep the next packet start out
-(``start_hold``, which lowers ``rx_ready`` for a cycle where the next beat may
-start a packet). Binding then reads the memory for at most three cycles in a row
-from the append's first cycle in the stage: the second read of a start two
-cycles earlier, then both reads of a start in that first cycle. No later start
-can come in time. An append is thus held 3 cycles at most, and a refill read
-waits 4 cycles at most, since the append ahead of it is written by then and the
-next append cannot be written in the following cycle. Both terms of
-``start_hold`` come from registers, so a hit, which reads nothing, counts as a
-read too. ``make ring-wait-proof`` proves both bounds on the rings and the
-receive input by k-induction, and shows each one reached.
+Binding keeps memory q mod 4 in the cycle after a packet of queue q starts. It
+reads the ring head there when the queue misses the engines, and again in the
+next cycle when its ring holds two blocks or more. An append to that memory
+waits out the first cycle for a hit too, since its port is settled from
+registers before the compare is known. Starts are two cycles apart at the
+closest, so misses back to back on one memory could take it in every cycle
+(one-beat packets rotating over nine to eleven queues of one memory do, with
+eight engines). To keep that from holding an append for ever, an append that
+waits for a binding read, and a refill read that waits for a binding read or
+for an append on its memory, keep the next packet start out (``start_hold``,
+which lowers ``rx_ready`` for a cycle where the next beat may start a packet).
+Binding then reads the memory for at most three cycles in a row from the
+append's first cycle in the stage: the second read of a start two cycles
+earlier, then both reads of a start in that first cycle. No later start can
+come in time. An append is thus held 3 cycles at most, and a refill read waits
+4 cycles at most, since the append ahead of it is written by then and the next
+append cannot be written in the following cycle. A hit holds an append for its
+one cycle only and keeps no start out: no second read follows a hit, and no
+packet is in stage 1 in the cycle after one, so the append is written then. A
+refill read does not wait for a hit at all. Packets on bound queues therefore
+keep their rate of one in 2 cycles while posts and returns join their rings
+(section Table port use and short packets). ``make ring-wait-proof`` proves
+both bounds on the rings and the receive input by k-induction, and shows each
+one reached.
 
-Not every append can be held 3 cycles. A held append keeps starts out, so the
-appends loaded after it meet at most the two reads of one start, and counting
-3 held cycles for the first append and 2 for each later one gives
+Not every append can be held 3 cycles. An append that waits for a binding read
+keeps starts out, so the append loaded after it meets at most the two reads of
+one start. One held only by a hit is held a single cycle, and the append after
+it at most 3. Counting 3 held cycles for the first append and 2 for each later
+one therefore bounds the sum, and gives
 13 + 3 + 6 x 2 = 28 cycles for a post and 19 + 3 + 9 x 2 = 40 for a return.
 ``make doorbell-wait-proof`` proves the exact worst cases on the doorbell
 unit, the reclaim unit, the rings and the receive input: a post is written at
@@ -401,8 +410,8 @@ every packet misses, dropped packets included.
 * Where the next beat may start a packet, ``rx_ready`` is also low while the
   write-back buffer is full or four decisions are pending (packets in cycles 1
   to 3 and decisions waiting in the write builder), and in the cycle after one
-  in which an append or a refill read waits for its ring memory (section
-  Blocks, rings and buffers).
+  in which an append or a refill read waits for a binding read, or a refill
+  read for an append, on its ring memory (section Blocks, rings and buffers).
 * The beat queue holds 8 beats. A beat that leaves for the write lane still
   counts as held in its cycle, which keeps ``wr_ready`` out of ``rx_ready``, so
   an accepted packet of n data beats takes n + 1 cycles at ``rx`` as on the

@@ -7,8 +7,8 @@
 // fixed times, the head in stage 1 and the slot after it in stage 2, so both blocks
 // are known before its next packet decides. Each macro serves one access a cycle,
 // binding reads first, then appends, then the engines' read request. An append or a
-// read request that binding holds off raises start_hold, which keeps the next packet
-// start out, so that binding leaves the macro free within three cycles.
+// read request that a binding read holds off raises start_hold, which keeps the next
+// packet start out, so that binding leaves the macro free within three cycles.
 module pdma_rx_rings (
   input  logic clk,
   input  logic rst,
@@ -263,18 +263,18 @@ module pdma_rx_rings (
     end
   end
 
-  // A packet start reads its queue's macro in the next cycle and, on a miss, in the
-  // cycle after, and starts come at most every second cycle, so packets can hold a
-  // macro in every cycle. An append that waits for binding, or a read request that
-  // waits for binding or for an append on its macro, takes the next start away.
-  // Binding then leaves every macro free by the third cycle of a wait, and an append
-  // commits at the latest then. A read request goes in that cycle or, behind an
-  // append, in the next. Both terms come from registers only, so a hit counts as a
-  // read here too.
-  assign append_waits = stage_valid & ~stage_full & binding_macro[stage_queue[1:0]];
+  // A packet start reads its queue's macro in the next cycle on a miss, and again in
+  // the cycle after, and starts come at most every second cycle, so misses can hold
+  // a macro in every cycle. An append that waits for a binding read, or a read
+  // request that waits for a binding read or an append on its macro, takes the next
+  // start away. Binding then leaves every macro free by the third cycle of a wait,
+  // and an append commits at the latest then. A read request goes in that cycle or,
+  // behind an append, in the next. A hit reads nothing: it holds an append for its
+  // one cycle only, since neither a second read nor another packet in stage 1 can
+  // follow it in the next cycle, so it takes no start away.
+  assign append_waits = stage_valid & ~stage_full & bind_port[stage_queue[1:0]];
   assign request_waits = held_request
-    & (binding_macro[held_request_queue[1:0]]
-       | (stage_valid & ~stage_full & (stage_queue[1:0] == held_request_queue[1:0])));
+    & (bind_port[held_request_queue[1:0]] | write_port[held_request_queue[1:0]]);
   assign start_hold = append_waits | request_waits;
 
   assign write_drop = stage_valid & stage_full;

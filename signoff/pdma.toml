@@ -266,3 +266,8 @@ fails = "bench:run/test=reset_host,then=cx_no_spacing_unchecked,then2=power_up_e
 name = "no_start_hold"
 patch = "tests/faults/no_start_hold.patch"
 fails = "bench:run/test=rx_drops,then=rx_burst,then2=rx_ring_hold"
+
+[[fault]]
+name = "hit_start_hold"
+patch = "tests/faults/hit_start_hold.patch"
+fails = "bench:run/test=reset_clk,then=rx_ring_rate"
