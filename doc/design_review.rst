@@ -608,6 +608,22 @@ count.
        them.
      - ``+test=rx_drops +then=rx_burst +then2=rx_ring_hold``, sign-off
        ``faults`` (``no_start_hold``), ``make ring-wait-proof``
+   * - R53
+     - The start hold of R52 came from registers alone, so a packet of a
+       bound queue, a hit that reads no ring memory, counted as a binding
+       read. An append that such a packet held for one cycle, and would have
+       written in the next anyway, took a packet start away, and so did a
+       refill read held for one cycle behind an append: 64-byte packets
+       on eight bound queues with posts and returns joining their rings ran
+       at 2.266 cycles a packet, against the specification's table rate of 2.
+     - medium
+     - Only a wait for a binding read keeps the next start out. A hit holds
+       an append for its one cycle, and an append holds a refill read for
+       its one cycle, and neither keeps a start out. The wait bounds are
+       unchanged.
+     - ``+test=reset_clk +then=rx_ring_rate``, sign-off ``faults``
+       (``hit_start_hold``), ``make ring-wait-proof``,
+       ``make doorbell-wait-proof``
 
 All twelve bench runs pass on the RTL with the seven changes after freeze, and
 the whole sign-off has run on the databases of runs ``final``, ``release``,

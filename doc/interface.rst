@@ -318,8 +318,7 @@ dropped packet's beats are still accepted at full rate. ``rx_ready`` never
 falls because one queue lacks buffers, only while the write lane or the
 allocator's table port is busy, and between packets for a cycle after each
 cycle in which a post, a return or an engine's ring read waits for a packet of
-a queue that holds no engine, or an engine's ring read waits for a post or
-return, on its ring memory (section Buffers and blocks).
+a queue that holds no engine on its ring memory (section Buffers and blocks).
 
 An accepted packet of length L to buffer B with next buffer N becomes these write
 requests, in this order:

@@ -106,21 +106,25 @@ waits out the first cycle for a hit too, since its port is settled from
 registers before the compare is known. Starts are two cycles apart at the
 closest, so misses back to back on one memory could take it in every cycle
 (one-beat packets rotating over nine to eleven queues of one memory do, with
-eight engines). To keep that from holding an append for ever, an append that
-waits for a binding read, and a refill read that waits for a binding read or
-for an append on its memory, keep the next packet start out (``start_hold``,
-which lowers ``rx_ready`` for a cycle where the next beat may start a packet).
+eight engines). To keep that from holding an append for ever, an append or a
+refill read that waits for a binding read keeps the next packet start out
+(``start_hold``, which lowers ``rx_ready`` for a cycle where the next beat may
+start a packet).
 Binding then reads the memory for at most three cycles in a row from the
 append's first cycle in the stage: the second read of a start two cycles
 earlier, then both reads of a start in that first cycle. No later start can
 come in time. An append is thus held 3 cycles at most, and a refill read waits
 4 cycles at most, since the append ahead of it is written by then and the next
-append cannot be written in the following cycle. A hit holds an append for its
-one cycle only and keeps no start out: no second read follows a hit, and no
-packet is in stage 1 in the cycle after one, so the append is written then. A
-refill read does not wait for a hit at all. Packets on bound queues therefore
-keep their rate of one in 2 cycles while posts and returns join their rings
-(section Table port use and short packets). ``make ring-wait-proof`` proves
+append cannot be written in the following cycle. Waits that end in the next
+cycle anyway keep no start out. A hit holds an append for its one cycle only:
+no second read follows a hit, and no packet is in stage 1 in the cycle after
+one, so the append is written then. A refill read does not wait for a hit at
+all. A refill read that waits behind an append is free in the next cycle
+unless a start already made misses on its memory there, which keeps starts out
+itself: the stage is empty then, and the append was written only because no
+miss held its memory, so no second read follows. Packets on bound queues
+therefore keep their rate of one in 2 cycles while posts and returns join their
+rings (section Table port use and short packets). ``make ring-wait-proof`` proves
 both bounds on the rings and the receive input by k-induction, and shows each
 one reached.
 
@@ -410,8 +414,8 @@ every packet misses, dropped packets included.
 * Where the next beat may start a packet, ``rx_ready`` is also low while the
   write-back buffer is full or four decisions are pending (packets in cycles 1
   to 3 and decisions waiting in the write builder), and in the cycle after one
-  in which an append or a refill read waits for a binding read, or a refill
-  read for an append, on its ring memory (section Blocks, rings and buffers).
+  in which an append or a refill read waits for a binding read of its ring
+  memory (section Blocks, rings and buffers).
 * The beat queue holds 8 beats. A beat that leaves for the write lane still
   counts as held in its cycle, which keeps ``wr_ready`` out of ``rx_ready``, so
   an accepted packet of n data beats takes n + 1 cycles at ``rx`` as on the
@@ -1351,14 +1355,20 @@ pass on the current RTL with the figures below.
      - ``host_clk`` switched both ways five times under full traffic
      - ``host_clk_pulse_ps`` at least 470, measured 470 (at 1 ps resolution
        the bench's ``clk_g5`` is 471 ps high and 470 ps low)
-   * - ``+test=reset_host``, ``reset_cfg``, ``reset_clk``
+   * - ``+test=reset_host``, ``reset_cfg``, ``reset_clk``, then
+       ``rx_ring_rate``
      - each reset alone in mid-traffic, then an access on each port in the
        first cycle after it ends, the shortest ``clk_rst_n`` pulse, and test
        mode. ``reset_clk`` begins with a power-up reset in which ``host_clk``
        stays stopped for all of ``clk_rst_n`` (alone as ``+test=power_cycle``,
-       which the run list has no room for)
+       which the run list has no room for). Then ``rx_ring_rate``: eight
+       queues, two in each ring memory, bound with 2 KB buffers, 129
+       one-beat packets over them in turn with every buffer freed as its
+       write ends and 48 posts back to back at the doorbell port
      - no transfer accepted during reset, stated outcome after it,
-       ``host_clk_stop_ns`` 47.6
+       ``host_clk_stop_ns`` 47.6; starts exactly 2 cycles apart
+       (``ring_rate_cycles_per_packet`` 2.000, the table rate of section
+       Table port use and short packets)
    * - ``+test=rx_drops``, then ``rx_burst``, then ``rx_ring_hold``
      - oversize packets, a ring that runs dry, ``rx_enable`` 0, a post to a
        full ring, bad doorbells, dropped packets at full rate. Then

@@ -265,16 +265,17 @@ module pdma_rx_rings (
 
   // A packet start reads its queue's macro in the next cycle on a miss, and again in
   // the cycle after, and starts come at most every second cycle, so misses can hold
-  // a macro in every cycle. An append that waits for a binding read, or a read
-  // request that waits for a binding read or an append on its macro, takes the next
-  // start away. Binding then leaves every macro free by the third cycle of a wait,
-  // and an append commits at the latest then. A read request goes in that cycle or,
-  // behind an append, in the next. A hit reads nothing: it holds an append for its
+  // a macro in every cycle. An append or a read request that waits for a binding
+  // read takes the next start away. Binding then leaves every macro free by the
+  // third cycle of a wait, and an append commits at the latest then. A read request
+  // goes in that cycle or, behind an append, in the next. Waits that end in the next
+  // cycle anyway take no start away. A hit reads nothing: it holds an append for its
   // one cycle only, since neither a second read nor another packet in stage 1 can
-  // follow it in the next cycle, so it takes no start away.
+  // follow it. A read request behind an append is free in the next cycle unless a
+  // start already made misses there, since the stage is empty then and the append
+  // kept the second read of an earlier miss off its macro.
   assign append_waits = stage_valid & ~stage_full & bind_port[stage_queue[1:0]];
-  assign request_waits = held_request
-    & (bind_port[held_request_queue[1:0]] | write_port[held_request_queue[1:0]]);
+  assign request_waits = held_request & bind_port[held_request_queue[1:0]];
   assign start_hold = append_waits | request_waits;
 
   assign write_drop = stage_valid & stage_full;

@@ -12,20 +12,37 @@
   // packet is a hit, which reads no ring memory, so no append or refill read
   // waits more than the cycle of a hit, and no start may be kept out: the
   // starts must come exactly 2 cycles apart.
+  //
+  // Packets and posts both run through the four memories with a period of 8
+  // cycles, so whether an append meets a packet of its memory depends on
+  // their phase. The case runs once for each of the 8 phases, the posts
+  // offered 0 to 7 cycles after the packets.
   localparam int RING_RATE_QUEUES = 8;
   localparam int RING_RATE_BLOCKS = 10;
   localparam int RING_RATE_PACKETS = 129;
   localparam int RING_RATE_POSTS = 48;
+  localparam int RING_RATE_PHASES = 8;
 
   task automatic test_rx_ring_rate();
+    real worst = 0.0;
+    real each;
+    if (!powered_up)
+      power_up(0);
+    for (int phase = 0; phase < RING_RATE_PHASES; phase++) begin
+      ring_rate_case(phase, each);
+      if (each > worst)
+        worst = each;
+    end
+    $display("FIGURE ring_rate_cycles_per_packet %.3f", worst);
+  endtask
+
+  task automatic ring_rate_case(input int phase, output real cycles_each);
     int queues[$];
     int first_id;
     int last_id;
     longint span;
     int late = 0;
     longint late_first = -1;
-    if (!powered_up)
-      power_up(0);
     quiet_host_reset();
     rx_gap_percent = 0;
     wr_ready_percent = 100;
@@ -46,10 +63,13 @@
     for (int i = 0; i < RING_RATE_PACKETS; i++)
       send_packet(queues[i % RING_RATE_QUEUES], 64);
     last_id = next_packet_id - 1;
+    repeat (phase)
+      push_gap();
     for (int i = 0; i < RING_RATE_POSTS; i++)
       void'(post_block(queues[i % RING_RATE_QUEUES]));
     settle();
 
+    cycles_each = 0.0;
     if (!arrival_cycle.exists(first_id) || !arrival_cycle.exists(last_id)) begin
       fail("bench error: ring_rate's packets did not all start");
       return;
@@ -61,11 +81,11 @@
           late_first = arrival_cycle[id - 1];
       end
     span = arrival_cycle[last_id] - arrival_cycle[first_id];
-    note($sformatf("ring_rate: %0d packets started over %0d cycles, %.3f cycles a packet, %0d starts kept out beyond 2 cycles",
-                   RING_RATE_PACKETS, span, real'(span) / real'(RING_RATE_PACKETS - 1), late));
-    $display("FIGURE ring_rate_cycles_per_packet %.3f", real'(span) / real'(RING_RATE_PACKETS - 1));
+    cycles_each = real'(span) / real'(RING_RATE_PACKETS - 1);
+    note($sformatf("ring_rate (posts %0d cycles late): %0d packets started over %0d cycles, %.3f cycles a packet, %0d starts kept out beyond 2 cycles",
+                   phase, RING_RATE_PACKETS, span, cycles_each, late));
     if (span != 2 * (RING_RATE_PACKETS - 1))
-      fail($sformatf("ring_rate: 64-byte packets on bound queues took %.3f cycles each, not 2 (%0d starts later than 2 cycles after the one before, the first after the start in cycle %0d)",
-                     real'(span) / real'(RING_RATE_PACKETS - 1), late, late_first));
+      fail($sformatf("ring_rate (posts %0d cycles late): 64-byte packets on bound queues took %.3f cycles each, not 2 (%0d starts later than 2 cycles after the one before, the first after the start in cycle %0d)",
+                     phase, cycles_each, late, late_first));
     check_registers();
   endtask

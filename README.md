@@ -242,7 +242,7 @@ What it holds:
 
 ## RTL after freeze
 
-The RTL was frozen at commit a24900f. Seven changes followed, each with a
+The RTL was frozen at commit a24900f. Eight changes followed, each with a
 failing test as its reason:
 
 | commit | change | reason |
@@ -254,6 +254,7 @@ failing test as its reason:
 | 05f4a1a | the write builder keeps a packet's request size from its first beat | `wr_payload_change`, which fails on release 1.1's RTL |
 | 81c2e72 | the transmit readers take the read size once, when they measure a read, and carry it through plan and splitter | `tx_read_size_change`, which fails on release 1.1's RTL |
 | 193ad68 | an append or a refill read that waits for a ring memory keeps the next packet start out | `rx_ring_hold`, which fails on the RTL before it |
+| HEAD_FIX | only a wait for a binding read keeps a start out; a hit, which reads nothing, holds an append one cycle, and an append holds a refill read one cycle, and neither keeps a start out | `rx_ring_rate`, which fails on the RTL before it |
 
 | item | value |
 |---|---|
