@@ -103,9 +103,9 @@
       "+test=rate_switch +then=cx_one_engine",
       "+test=reset_host +then=cx_no_spacing_unchecked +then2=power_up_enable_set",
       "+test=reset_cfg +then=cx_no_read_ahead",
-      "+test=reset_clk +then=rx_ring_rate",
+      "+test=reset_clk",
       "+test=rx_drops +then=rx_burst +then2=rx_ring_hold",
-      "+test=rx_chain +then=rx_refill",
+      "+test=rx_chain +then=rx_refill +then2=rx_ring_rate",
       "+test=rx_rotate +then=rx_stale_read",
       "+test=tx_cases +then=cx_no_spacing +then2=tx_read_size_change",
       "+test=random +seed=1 +then=cx_burst_drop_no_takeover",

@@ -625,7 +625,7 @@ count.
        (``hit_start_hold``), ``make ring-wait-proof``,
        ``make doorbell-wait-proof``
 
-All twelve bench runs pass on the RTL with the seven changes after freeze, and
+All twelve bench runs pass on the RTL with the eight changes after freeze, and
 the whole sign-off has run on the databases of runs ``final``, ``release``,
 ``r16``, ``r17``, ``r18``, ``r19`` and ``r20`` after their ECOs. Runs ``r23``
 and ``r24`` of release 1.2 failed it (run record "Release 1.2: three port

@@ -1355,20 +1355,14 @@ pass on the current RTL with the figures below.
      - ``host_clk`` switched both ways five times under full traffic
      - ``host_clk_pulse_ps`` at least 470, measured 470 (at 1 ps resolution
        the bench's ``clk_g5`` is 471 ps high and 470 ps low)
-   * - ``+test=reset_host``, ``reset_cfg``, ``reset_clk``, then
-       ``rx_ring_rate``
+   * - ``+test=reset_host``, ``reset_cfg``, ``reset_clk``
      - each reset alone in mid-traffic, then an access on each port in the
        first cycle after it ends, the shortest ``clk_rst_n`` pulse, and test
        mode. ``reset_clk`` begins with a power-up reset in which ``host_clk``
        stays stopped for all of ``clk_rst_n`` (alone as ``+test=power_cycle``,
-       which the run list has no room for). Then ``rx_ring_rate``: eight
-       queues, two in each ring memory, bound with 2 KB buffers, 129
-       one-beat packets over them in turn with every buffer freed as its
-       write ends and 48 posts back to back at the doorbell port
+       which the run list has no room for)
      - no transfer accepted during reset, stated outcome after it,
-       ``host_clk_stop_ns`` 47.6; starts exactly 2 cycles apart
-       (``ring_rate_cycles_per_packet`` 2.000, the table rate of section
-       Table port use and short packets)
+       ``host_clk_stop_ns`` 47.6
    * - ``+test=rx_drops``, then ``rx_burst``, then ``rx_ring_hold``
      - oversize packets, a ring that runs dry, ``rx_enable`` 0, a post to a
        full ring, bad doorbells, dropped packets at full rate. Then
@@ -1381,15 +1375,21 @@ pass on the current RTL with the figures below.
      - counters and STATUS as the interface specification states, no drop
        in the bursts (the tight case of section Allocation engines), and
        the seven doorbells taken within 64 cycles while the packets go on
-       (``ring_hold_dropped_doorbell_cycles`` 16,
+       (``ring_hold_dropped_doorbell_cycles`` 17,
        ``ring_hold_received_doorbell_cycles`` 17)
-   * - ``+test=rx_chain``, then ``rx_refill``
+   * - ``+test=rx_chain``, then ``rx_refill``, then ``rx_ring_rate``
      - 64-byte packets over 9 to 16 queues with 8 engines, back-to-back
        frees, a post and a return meeting, blocks over several passes, bursts
        on 2 KB buffers, a burst right behind two new queues' first packets.
        Then ``rx_refill``: the start of ``rx_burst`` without the burst, and
-       24 packets of queue 4 once its refill has landed
-     - every chain followed, no drop
+       24 packets of queue 4 once its refill has landed. Then
+       ``rx_ring_rate``: eight queues, two in each ring memory, bound with
+       2 KB buffers, 129 one-beat packets over them in turn with every
+       buffer freed as its write ends, and 48 posts back to back at the
+       doorbell port, offered 0 to 7 cycles after the packets in eight cases
+     - every chain followed, no drop; starts exactly 2 cycles apart in every
+       case (``ring_rate_cycles_per_packet`` 2.000, the table rate of
+       section Table port use and short packets)
    * - ``+test=rx_rotate``
      - 192, 129 and 100-byte packets rotating over 64 queues, every ring run
        dry, every ring full

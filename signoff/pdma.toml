@@ -270,4 +270,4 @@ fails = "bench:run/test=rx_drops,then=rx_burst,then2=rx_ring_hold"
 [[fault]]
 name = "hit_start_hold"
 patch = "tests/faults/hit_start_hold.patch"
-fails = "bench:run/test=reset_clk,then=rx_ring_rate"
+fails = "bench:run/test=rx_chain,then=rx_refill,then2=rx_ring_rate"

@@ -28,6 +28,8 @@
     real each;
     if (!powered_up)
       power_up(0);
+    if (test_mode || rate_sel)
+      fail("bench error: ring_rate runs at the fast rate, out of test mode");
     for (int phase = 0; phase < RING_RATE_PHASES; phase++) begin
       ring_rate_case(phase, each);
       if (each > worst)

@@ -105,7 +105,7 @@ it again with the same netlist and SPEF sums and ended SIGNOFF PASS.
 
 Closed: the specification, the interface specification, the integration
 notes and the review record; the Murphi models, with the allocator as built;
-the whole RTL at full size, with seven changes after freeze; the
+the whole RTL at full size, with eight changes after freeze; the
 self-checking testbench with 12 runs, which pass on the RTL; constraints
 for the three modes; the flow to GDS with its own floorplan, pin,
 power-grid, scan swap, stitch and ordering, clock tree, route and ECO
@@ -254,7 +254,7 @@ failing test as its reason:
 | 05f4a1a | the write builder keeps a packet's request size from its first beat | `wr_payload_change`, which fails on release 1.1's RTL |
 | 81c2e72 | the transmit readers take the read size once, when they measure a read, and carry it through plan and splitter | `tx_read_size_change`, which fails on release 1.1's RTL |
 | 193ad68 | an append or a refill read that waits for a ring memory keeps the next packet start out | `rx_ring_hold`, which fails on the RTL before it |
-| HEAD_FIX | only a wait for a binding read keeps a start out; a hit, which reads nothing, holds an append one cycle, and an append holds a refill read one cycle, and neither keeps a start out | `rx_ring_rate`, which fails on the RTL before it |
+| a029001, d7867e0 | only a wait for a binding read keeps a start out; a hit, which reads nothing, holds an append one cycle, and an append holds a refill read one cycle, and neither keeps a start out | `rx_ring_rate`, which fails on the RTL before it |
 
 | item | value |
 |---|---|
