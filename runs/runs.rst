@@ -138,6 +138,11 @@ r25, ecok       8           first ECO pass, clock   +10.9     0           +8.0  
                             wires kept
 ciw             8           global placement        n/a       n/a         n/a      n/a       n/a    333.936 um core, 52.995%,
                                                                                                     floorplan check passed
+r26             8           detailed placement      +9.0      0           n/a      n/a       n/a    69,657 cells, 52.98% of the
+                                                                                                    333.936 um core
+r26, eco3       8           make signoff, ECO in    +10.7     0           +5.4     0         0 / 0  insertion 367.5 ps; SIGNOFF
+                            three passes                                                            FAIL: rtl (passed alone),
+                                                                                                    faults on time-outs
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock
@@ -186,7 +191,10 @@ ECO pass on run ``r25``'s routed database with the clock tree's wires kept,
 its figures the ECO session's; the same pass as variant ``eco`` of run
 ``r25k`` was stopped by the kernel for memory while the sign-off of run
 ``r25`` ran beside it. Run ``ciw`` is ``make ci-place`` at 3 threads on the
-wider core of commit c5bcbc8.
+wider core of commit c5bcbc8. Run ``r26`` is ``make signoff`` at 12
+threads from a clean checkout of commit d7867e0, its sign-off from a
+checkout of commit da0cf31 with the same flow; its ``eco3`` hold column is
+shift at FF.
 
 Records
 -------
@@ -213,3 +221,4 @@ Records
 * `Functional ECO 1 on release 1.0's layout <r20_functional_eco1.rst>`_
 * `Release 1.2: three port faults and the clock report, in a new layout <r23_release_1_2.rst>`_
 * `Release 1.2: ring memory access bounded, in run r25 <r25_ring_access.rst>`_
+* `Release 1.2: packet starts kept for bound queues, in run r26 <r26_ring_rate.rst>`_

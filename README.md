@@ -9,86 +9,86 @@ descriptor reads and packet reads, whose completions go down to the packet
 buffer. The block is implemented flat in ASAP7 at 1.0625 GHz (SS, 0.63 V,
 100 C) with OpenROAD-flow-scripts, with eight SRAM macros.
 
-![Routed layout of pdma, run r25](doc/pictures/pdma_routed.png)
+![Routed layout of pdma, run r26](doc/pictures/pdma_routed.png)
 
-Routed layout of run `r25` after its ECO in three passes (`make picture
-RUN=r25 VARIANT=eco3`), release 1.2's layout, which has not passed
-sign-off: a 4:1 strip of 337 x 87 um routed on M2 to M7, the receive side's
-ring, table and counter memories in the west, the tag memory and descriptor
+Routed layout of run `r26` after its ECO in three passes (`make picture
+RUN=r26 VARIANT=eco3`), release 1.2's layout, which has not passed sign-off:
+a 4:1 strip of 338 x 87 um routed on M2 to M7, the receive side's ring, table and counter memories in the west, the tag memory and descriptor
 store in the east.
 
 ## Targets and results
 
-The release 1.2 column comes from run `r25`: the flow of commit 10c805b at
-10 threads in a clean checkout (`make finish`, `make eco`, `make eco2`),
-then the spacing stage and `make eco3` at commit 2035b1f, the views, the
-whole sign-off of variant `eco3` with `--record` and the project's own
-scripts, each run by hand in the order of `make signoff` (run record
-"Release 1.2: ring memory access bounded, in run r25"). The RTL of those
-commits differs from this one's only in a comment. Its sign-off failed
-`slack` on one shift hold endpoint and `faults`, whose bench builds all ran
-past their time-out, with 28 checks passed, so release 1.2 is not signed
-off (see Status). The flow has changed since (commit c5bcbc8): the core is 18 sites wider and both ECO
-passes keep the clock tree's wires, and no routed run has used it yet. The
-release 1.1 column is functional ECO 1 on release 1.0's layout (run `r20`,
-flow variant `eco1`, at commit 54c8390). The last column names the check.
+The release 1.2 column comes from run `r26`: `make signoff RUN=r26
+NUM_CORES=12` from a clean checkout of commit d7867e0, through the flow, the
+ECO in three passes (both keeping the clock tree's wires) and the views,
+then the whole sign-off of variant `eco3` with `--record` and the project's
+own scripts from a checkout of commit da0cf31, whose flow, RTL and
+constraints are d7867e0's (run record "Release 1.2: packet starts kept for
+bound queues, in run r26"). The RTL, flow and constraints of this commit are
+the same. The release 1.1 column is functional ECO 1 on release 1.0's
+layout (run `r20`, flow variant `eco1`, at commit 54c8390). The last column
+names the check.
 
-| target | limit | release 1.2 (run `r25`) | release 1.1 (run `r20`, `eco1`) | check |
+| target | limit | release 1.2 (run `r26`) | release 1.1 (run `r20`, `eco1`) | check |
 |---|---|---|---|---|
 | receive throughput, 1,500-byte packets | at least 504 Gb/s | 510.1 Gb/s | 510.1 Gb/s | bench `+test=workload` |
 | transmit throughput, 1,500-byte packets | at least 504 Gb/s | 525.0 Gb/s | 525.0 Gb/s | bench `+test=workload` |
 | receive latency, first beat to write request | at most 7 cycles | 5 cycles | 5 cycles | bench `+test=latency` |
 | shortest `host_clk` phase over five switches each way, RTL | at least 470 ps | 470 ps | 470 ps | bench `+test=rate_switch` |
-| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 442.4 ps low at SS, 455.0 ps at FF; 440.9 and 452.2 ps by static timing: not met | 443.5 ps low at SS, 457.3 ps at FF: not met | `make rate-switch-gate`, `make report-duty` |
-| RTL lines / branches covered | 90% / 90% | 100% / 99.83% | 100% / 99.83% | sign-off `coverage` |
-| mutants caught, all modules / control | 85% / 70% | 93.3% (28 of 30) / 95% (19 of 20) | 96.7% (29 of 30) / 95% (19 of 20) | sign-off `mutants` |
+| shortest `host_clk` phase at the ports, SDF delays | at least 470 ps | 445.6 ps low at SS, 459.0 ps at FF; 444.2 and 456.8 ps by static timing: not met | 443.5 ps low at SS, 457.3 ps at FF: not met | `make rate-switch-gate`, `make report-duty` |
+| RTL lines / branches covered | 90% / 90% | passed (sign-off `coverage`, 5 of 5 items) | 100% / 99.83% | sign-off `coverage` |
+| mutants caught, all modules / control | 85% / 70% | passed (sign-off `mutants`): all modules 29 caught, 1 survived, 1 equivalent, 1 set aside; control 19 caught, 1 survived, 1 equivalent | 96.7% (29 of 30) / 95% (19 of 20) | sign-off `mutants` |
 | bench on the synthesized and routed netlists | every run passes | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | no control output unknown after each reset (Icarus, four-state) | none | 216 checks passed | 216 checks passed | `make reset-xcheck` |
-| registers whose next state matches the RTL | every register | passed | passed | sign-off `rtl` |
-| placed setup slack, fast mode, SS | no worse than -47 ps | +4.9 ps | +8.2 ps (release 1.0's placement) | flow, detailed placement |
-| starting utilization | 53% | 53.15% on release 1.2's outline: not met (52.995% on the flow's present outline) | 52.995% | flow, floorplan check |
-| die area | at most 29,500 um2 | 29,414.5 um2 | 29,400.4 um2 | sign-off `goals` |
-| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | +9.8 ps (fast at SS) | +10.1 ps (fast at SS) | sign-off `slack` |
-| hold slack, every mode and corner | at least 0 | -0.7 ps, one endpoint (output `host_clk_south`, shift at FF): not met; +8.1 ps in the fast and slow modes | +3.7 ps (shift at FF) | sign-off `slack` |
+| registers whose next state matches the RTL | every register | failed in the whole sign-off (3 registers differ, 1,324 unmatched), passed alone on the same database (`--only rtl`, 7 of 7) | passed | sign-off `rtl` |
+| placed setup slack, fast mode, SS | no worse than -47 ps | +9.0 ps | +8.2 ps (release 1.0's placement) | flow, detailed placement |
+| starting utilization | 53% | 52.98% (floorplan check passed) | 52.995% | flow, floorplan check |
+| die area | at most 29,500 um2 | 29,499.3 um2 | 29,400.4 um2 | sign-off `goals` |
+| setup slack, every mode and corner, extracted, 5% OCV | at least 0 | +10.7 ps (fast at SS) | +10.1 ps (fast at SS) | sign-off `slack` |
+| hold slack, every mode and corner | at least 0 | +5.4 ps (output `host_clk_south`, shift at FF); +8.1 ps in the fast and slow modes | +3.7 ps (shift at FF) | sign-off `slack` |
 | slew, capacitance, fanout | Liberty and SDC limits | passed at every corner | passed at every corner | sign-off `electrical` |
-| `host_clk` skew, fast / slow rate | at most 80 ps | 74.7 / 76.1 ps | 52.0 / 53.1 ps | `make report-clock` |
-| `host_clk` insertion, fast / slow rate | at most 350 ps | 400.4 / 398.2 ps: not met (369.4 ps routed, before the ECO) | 374.1 / 371.9 ps: not met | `make report-clock` |
+| `host_clk` skew, fast / slow rate | at most 80 ps | 57.1 / 57.1 ps | 52.0 / 53.1 ps | `make report-clock` |
+| `host_clk` insertion, fast / slow rate | at most 350 ps | 367.5 / 364.1 ps: not met (the same routed, before the ECO) | 374.1 / 371.9 ps: not met | `make report-clock` |
 | clock pin slew, propagated tree, port registers near the mean arrival | sign-off `clocks` | passed | passed | sign-off `clocks` |
 | constraints read and no easier than the specification | sign-off `sdc` | passed | passed | sign-off `sdc` |
-| SLVT share of instances | at most 28% | 6.3% | 5.8% | `make report-clock` |
+| SLVT share of instances | at most 28% | 6.4% | 5.8% | `make report-clock` |
 | global route overflow | none | 0 | 0 (ECO route) | flow, global route |
 | detailed route violations | none | 0 from the router in the flow and the ECO passes; sign-off `routing` passed | 0 from the router; sign-off `routing` passed | flow, ECO, sign-off `routing` |
 | DRC with the kit's deck | no class beyond a stock block's | passed | passed | sign-off `drc` |
 | LVS | clean | passed | passed | sign-off `lvs` |
-| static IR drop on the workload | at most 3% | passed (sign-off `ir`) | 2.60% (18.2 mV) on VDD | sign-off `ir` |
+| static IR drop on the workload | at most 3% | passed (sign-off `ir`): 0.69% (4.8 mV) worst on VDD | 2.60% (18.2 mV) on VDD | sign-off `ir` |
 | power on the workload, TT | | passed (sign-off `power`) | 76.86 mW | sign-off `power` |
 | scan shift through all 16 chains | every bit | 16 chains passed, 1,054 cycles | 16 chains passed, 1,052 cycles | `make scan-shift` |
+| 64-byte packets on bound queues, posts and returns joining their rings | 2 cycles a packet (specification, table of rates) | 2.000 in all eight phases (2.266 on the RTL before the mend) | not run | bench `rx_ring_rate` |
 | wait of a ring access / post to its write / `db_ready` low in a row | 3 or 4 / 26 / 8 cycles (interface specification) | proven | no bound | `make ring-wait-proof`, `make doorbell-wait-proof` |
 
 ## Status
 
-**Release 1.2 is not signed off.** Its sources carry four fixes and their
-tests, which pass with every other bench run: the three port faults of
-release 1.1 and the ring memory access that binding reads could hold
-without bound. Its layout, run `r25` after the ECO in three passes (variant
-`eco3`), passed 28 sign-off checks, routing among them with no marker at
-the kept trunk (setup +9.8 ps, slew passed, gatesim 24 of 24, bench 18 of
-18, coverage and mutants passed), and failed `slack` on shift hold at FF,
--0.7 ps at the output `host_clk_south`. `faults` failed without a
-verdict: each fault's bench build, ten of them side by side with the ECO
-trial and the own scripts on the machine, passed the command's 60-minute
-time-out, and the run was stopped before it ended, so `runs/signoff.csv`
-still holds run `r24`'s figures. The bench run that the new fault
-`no_start_hold` names fails on the RTL before the ring fix (run record).
-The project's own scripts fail on three listed misses: the starting
-utilization on release 1.2's outline (53.15%, since the fixed RTL
-synthesized 43 um2 larger), `host_clk` insertion (400.4 ps, of which the
-first ECO pass's new trunk route took 31 ps) and the phase at the ports
-(442.4 ps at SS). The flow now has an outline at
-52.995% and keeps the clock tree's wires in both ECO passes (a trial pass
-on run `r25` read 370.3 ps of insertion), and the next step is a run of
-`make signoff` in one piece on it. `make analyses` was not run on run
-`r25`.
+**Release 1.2 is laid out (run `r26`) and has run the whole sign-off,
+which did not pass.** Its sources carry five fixes and their tests, which
+pass with every other bench run: the three port faults of release 1.1, the
+ring memory access that binding reads could hold without bound, and the
+packet start that a one-cycle ring wait took away (`rx_ring_rate`: 2.000
+cycles a packet, 2.266 on the RTL before the mend). Its layout, run `r26`
+after the ECO in three passes with the clock tree's wires kept (variant
+`eco3`), passed 28 checks of `signoff run signoff/pdma.toml -D run=r26 -D
+variant=eco3 -j 12 --record`: slack (setup +10.7 ps fast at SS, hold +5.4
+ps shift at FF at `host_clk_south`), electrical, routing, DRC, LVS, IR drop,
+power, equivalence with the synthesized netlist, bench 18 of 18, gatesim 24
+of 24, coverage, mutants, clocks and the constraints checks. Two checks
+failed. `rtl` failed in that run (3 registers differ, 1,324 unmatched) and
+passed 7 of 7 when run alone on the same database and sources, as on the
+routed and first-pass databases, so it stands in `signoff/pending` as a
+`tool:` row. `faults` has no verdict: every bench build that the check ran
+side by side passed the command's 60-minute limit. The run was still in
+that check when these figures were written, so `runs/signoff.csv` still
+holds run `r24`'s. The starting
+utilization (52.98%) and shift hold now pass. Of the listed misses,
+`host_clk` insertion is 367.5 / 364.1 ps and the shortest phase at the
+ports with SDF delays 445.6 ps at SS, both better than on run `r24`
+(378.1 / 375.4 ps and 444.3 ps). Scan shift (16 chains, 1,054 cycles)
+and the four-state reset check (216 checks) pass. `make analyses` was not
+run on run `r26`.
 
 **Release 1.1**, functional ECO 1 on release 1.0's layout, is the signed-off
 release, at commit 54c8390. Its database (flow variant `eco1` of run `r20`,
@@ -111,8 +111,9 @@ for the three modes; the flow to GDS with its own floorplan, pin,
 power-grid, scan swap, stitch and ordering, clock tree, route and ECO
 scripts; the scan shift simulation and the four-state reset check; the CI
 path; releases 1.0 and 1.1 under sign-off's release bars. For release 1.2:
-the three port faults of release 1.1 and the unbounded ring wait fixed in
-the sources, each with a test that fails on the RTL before its fix and
+the three port faults of release 1.1, the unbounded ring wait and the
+packet start that a one-cycle ring wait took away fixed in the sources,
+each with a test that fails on the RTL before its fix and
 passes now and a sign-off fault that takes the fix out again, and the ring
 and doorbell wait bounds proven by k-induction; `make report-clock` and
 `make report-duty` failing on a missed target; the documents' figures and
@@ -121,32 +122,26 @@ stage; the views rules of release 1.1 for the current release.
 
 Open:
 
-* Release 1.2's layout and sign-off. Run `r25`'s variant `eco3`
-  fails `slack` on one shift hold endpoint (-0.7 ps at FF), and `faults`
-  ran past its time-out on a loaded machine. The next step is `make signoff` in one piece on the
-  present flow (wider core, clock tree wires kept in both ECO passes) and
-  the whole sign-off of its result.
-* The starting utilization of run `r25`, 53.15% against 53% on release
-  1.2's outline. The present outline gives 52.995% and passed the floorplan
-  check on its placement, but has no routed run.
-* `host_clk` insertion, 400.4 / 398.2 ps on run `r25` against 350 ps (378.1
-  ps on run `r24`, 374.0 ps on run `r20`) after three attempts. The routed
-  tree read 369.4 ps, and the first ECO pass laid the trunk and fishbone
-  anew with jogs; with their wires kept, as the flow now does, it read
-  370.3 ps.
-* The shortest `host_clk` phase at the ports with SDF delays, 442.4 ps at
-  SS and 455.0 ps at FF on run `r25` (444.3 and 457.0 ps on run `r24`)
-  against 470 ps, from duty-cycle distortion along the tree. A trunk that
-  carries the clock inverted reached 464.1 ps on run `r21` and failed
-  sign-off.
+* Release 1.2's sign-off. A whole run of `signoff run` on run `r26`'s
+  variant `eco3` with `rtl` and `faults` passing in the same run (fewer
+  jobs, so that the fault benches build within the limit), then
+  `--release`.
+* `host_clk` insertion, 367.5 / 364.1 ps on run `r26` against 350 ps (374.0
+  ps on run `r20`) after three attempts.
+* The shortest `host_clk` phase at the ports with SDF delays, 445.6 ps at
+  SS and 459.0 ps at FF on run `r26` against 470 ps, from duty-cycle
+  distortion along the tree. A trunk that carries the clock inverted
+  reached 464.1 ps on run `r21` and failed sign-off.
+* `make analyses` on run `r26`.
 
 ## Release 1.2
 
-Release 1.2 is a new layout, run `r25`, whose sources carry four fixes of
+Release 1.2 is a new layout, run `r26`, whose sources carry four fixes of
 faults of release 1.1 and functional ECO 1's fix of the stale ring read (run
 records "Release 1.2: three port faults and the clock report, in a new
-layout" and "Release 1.2: ring memory access bounded, in run r25"). What
-changed from release 1.1:
+layout", "Release 1.2: ring memory access bounded, in run r25" and "Release
+1.2: packet starts kept for bound queues, in run r26"). What changed from
+release 1.1:
 
 * a `max_payload` write during a packet acts from the next packet, so every
   write request's beats agree with its byte count (review row R48,
@@ -158,17 +153,21 @@ changed from release 1.1:
   power-up with a rate gate enable set and its clock stopped; in
   mid-traffic they now fall with the pin, asynchronously to `host_clk`
   (R50, `power_up_enable_set`);
-* a post, a return or a refill read that waits for a ring memory keeps the
-  next packet start out, so under any traffic a post is written within 26
+* a post, a return or a refill read that waits for a binding read of its
+  ring memory keeps the next packet start out, so under any traffic a post is written within 26
   cycles of its doorbell, a return within 38 of its free, and `db_ready` is
   low at most 8 cycles in a row (R52, `rx_ring_hold`, `make
   ring-wait-proof`, `make doorbell-wait-proof`);
 * `make report-clock` and `make report-duty` fail when a target is missed
   (R51);
-* the core is three sites wider (332.964 um), since the fixes took the
+* only a wait for a binding read keeps a packet start out: a hit holds an
+  append, and an append a refill read, for one cycle without keeping a
+  start out, so 64-byte packets on bound queues keep the table's 2 cycles
+  while posts and returns join their rings (R53, `rx_ring_rate`);
+* the core is 21 sites wider (333.936 um), since the fixes took the
   synthesized area over 53% of the old core;
-* the second ECO pass ends with a spacing stage that routes again the nets
-  laid too near a kept wide clock wire;
+* both ECO passes keep the clock tree's wires and end with a spacing stage
+  that routes again the nets laid too near a kept wide clock wire;
 * the views hold an early and a late timing model per mode and corner, as
   release 1.1's did.
 
@@ -259,10 +258,10 @@ failing test as its reason:
 | item | value |
 |---|---|
 | `NUM_ENGINES` | 8 |
-| synthesized cells and area (plain flip-flops, with the 8 SRAMs, names kept) | 69,154 cells, 14,625.6 um2 |
-| core | 332.964 x 82.89 um, 27,599.4 um2 (307 rows, 6,166 sites) |
-| die | 337.284 x 87.21 um, 29,414.5 um2 (goal at most 29,500) |
-| starting utilization | 53% | 53.15% on release 1.2's outline: not met (52.995% on the flow's present outline) | 52.995% | flow, floorplan check |
+| synthesized cells and area (plain flip-flops, with the 8 SRAMs, names kept) | 69,657 cells, 14,665.1 um2 (run `r26`) |
+| core | 333.936 x 82.89 um, 27,680.0 um2 (307 rows, 6,184 sites) |
+| die | 338.256 x 87.21 um, 29,499.3 um2 (goal at most 29,500) |
+| starting utilization | 53% | 52.98% (floorplan check passed) | 52.995% | flow, floorplan check |
 | scan chains | 16 of 973 or 974 flip-flops, 1 lockup latch, ordered by clock leaf after the tree |
 
 The outline is the narrowest 307-row core on the site grid at which the
@@ -300,6 +299,12 @@ and outline).
   bounds on the receive units around the ring memories, with the
   allocator's stage 1 stood in for, engine reads and pops left free and the
   memories' data left free. They do not cover the block's top level.
+* `rx_ring_rate` checks the table's rate for 64-byte packets on bound
+  queues with posts and returns joining their rings at eight engines, in
+  the eight phases of posts against packets. With 32 engines it ran only in
+  a probe build outside the bench's run list (2.000 cycles a packet in every
+  phase, run record "Release 1.2: packet starts kept for bound queues, in
+  run r26"), and no proof covers the rate.
 * `max_payload` acts from the next packet and `max_read` from the next read
   measured. The reference model treats a CONTROL write while receive
   packets are pending as a fault and splits a read at the size of its first
@@ -368,15 +373,17 @@ and outline).
 * Both ECO passes keep the clock tree's wires, and the spacing stage routes
   again the signal nets that their routes lay nearer a kept wide wire than
   the spacing table allows, since the router does not hold new wires to
-  that spacing (review row R38). This replaces a first pass that routed the
-  trunk and fishbone again, which cost 10 ps of insertion on run `r17` and
-  31 ps on run `r25`. Only the first pass has run so (a trial on run
-  `r25`), and no sign-off has read its result.
-* Shift hold at FF fails by 0.7 ps on run `r25` and was met by 3.6 ps on
-  run `r19`, in both at the output `host_clk_south` (4.3 ps at
-  `cpl_data[224]` on run `r19`), where the ECO's shift
-  session repairs to 8 ps. What the route and the sizing around it took was
-  not traced.
+  that spacing (review row R38). On run `r26` the first pass's stage found
+  two such nets on M6 (`net9970` beside `host_trunk_1_clk`, `_032671_`
+  beside `host_trunk_root_clk` and `host_trunk_centre_clk`) and routed them
+  again; the second pass's found none. The stage assumes wires on tracks and
+  obstructs bands only within 10 um of the rerouted nets' pins.
+* Shift hold at the forwarded clock outputs rests on their port buffers'
+  threshold flavour alone: on run `r26` both are at the slowest flavour
+  already, and the ECO's shift session reads 5.6 ps at `host_clk_south`
+  against its margin of 8 ps (run `r25` failed there by 0.7 ps at sign-off,
+  with 1.4 ps in its second pass's session). A layout whose tree reaches
+  the ports earlier has no repair left in the ECO.
 * The ECO gives the forwarded clock buffers the slowest threshold flavour to
   meet their shift hold at FF, so in the fast mode the forwarded clocks leave
   up to 34.4 ps after the mean register arrival at SS (19.5 ps on run `r16`).
@@ -389,7 +396,7 @@ and outline).
 
 ## Hand-off views
 
-`make views RUN=r25 VARIANT=eco3` writes the block's views into
+`make views RUN=r26 VARIANT=eco3` writes the block's views into
 `build/views`, and `make views-update` copies those that are committed into
 `views/`: the LEF abstract, the pin order, the constraints of each mode, and
 for the fast and slow modes at SS, TT and FF a late and an early Liberty
@@ -402,7 +409,7 @@ the block by `tests/views/check_model.tcl` and timed in a small parent by
 commit, and `views/checksums.txt` gives their SHA-256; the GDS view has the
 flow's dates cleared, so its sum repeats on a rebuild of the same layout.
 Sign-off's `rebuilt` check compares the committed views with those it finds
-built. The committed views are those of run `r25`, whose layout has not
+built. The committed views are those of run `r26`, whose layout has not
 passed sign-off; release 1.1's are in `views/eco1/` at commit 54c8390. The models carry no OCV. The constraints source the sign-off
 command's own `sdc.tcl`, which a parent needs too. Integration is described
 in the integration notes (doc/integration.rst).
@@ -423,7 +430,7 @@ signed off.
 | `make ci` | the test command: sign-off's lock, design, bench, mutants and coverage checks, the four-state reset check, the two wait proofs, then the flow through global placement with its checks, the early sign-off of every mode and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages into `build/flow/$(RUN)` (default `base`), at `NUM_CORES` threads (default 8) |
 | `make eco`, `make eco-route` | the ECO on the routed database of `RUN`, into flow variant `eco`: slew and setup by sizing and hold in the flow's constraints, hold in shift, one incremental route of both, final report and GDS; `eco-route` starts again from the route. `ECO_FROM` and `ECO_VARIANT` name the variant it starts from and the one it writes, for a second pass |
-| `make eco2`, `make eco3` | the second ECO pass on the first pass's routed result (variant `eco2`, clock tree wires kept), which ends with the spacing stage (`make eco2-spacing`: nets laid too near a kept wide clock wire are routed again), and a threshold-flavour pass on its routed result that routes nothing (variant `eco3`); `make signoff` runs all three and signs off `eco3` |
+| `make eco2`, `make eco3` | the second ECO pass on the first pass's routed result (variant `eco2`, clock tree wires kept), which, as the first pass does, ends with the spacing stage (`make eco-spacing`: nets laid too near a kept wide clock wire are routed again), and a threshold-flavour pass on its routed result that routes nothing (variant `eco3`); `make signoff` runs all three and signs off `eco3` |
 | `make signoff` | the flow from a clean checkout to GDS, the ECO, the views, the whole sign-off of the ECO's database (of the routed one with `SIGNOFF_VARIANT=base`), which renews `runs/signoff.csv`, and the project's own scripts: four-state reset, scan shift, `host_clk` insertion and skew at both rates, SLVT share and utilization, the rate switch at gate level, the duty-cycle report and the analyses. It fails if any of them fails |
 | `make report-place`, `make report-clock` | placed slack; the clock report of the final database (`VARIANT=eco3` for the ECO's), which fails when a target is missed |
 | `make scan-shift`, `make reset-xcheck` | the scan shift simulation of the final netlist (`VARIANT=eco` for the ECO's); the four-state reset check |
