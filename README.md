@@ -136,7 +136,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is a new layout, run `r26`, whose sources carry four fixes of
+Release 1.2 is a new layout, run `r26`, whose sources carry five fixes of
 faults of release 1.1 and functional ECO 1's fix of the stale ring read (run
 records "Release 1.2: three port faults and the clock report, in a new
 layout", "Release 1.2: ring memory access bounded, in run r25" and "Release
