@@ -1,5 +1,11 @@
 include = ["signoff/pdma.limits.toml", "signoff/pdma_counterexamples.toml"]
 design = "design.json"
+# Every tool time-out of the command, three times its default. The faults
+# check compiles the clean bench and each fault's bench side by side, one
+# Verilator build each (one translation unit of the bench takes most of a
+# build), and the default of 60 minutes a build was passed by every build at
+# -j 12.
+patience = 3
 
 # The database sign-off reads: the run, its flow variant (eco after the ECO
 # on the routed database) and the stage. An earlier stage can be judged with
