@@ -892,11 +892,11 @@ floorplan. Global placement leaves the gates and muxes wherever their few small
 nets pull them, so before CTS they are moved into a row next to the clock pins.
 
 From the host test mux an untapped trunk of ``BUFx16f_ASAP7_75t_SL`` buffers,
-at most 85 um apart, runs to the middle of the strip, about 166.5 um on the core of
-332.964 by 82.89 um. From there the fishbone splits in two at each level, east
+at most 85 um apart, runs to the middle of the strip, about 167.0 um on the core of
+333.936 by 82.89 um. From there the fishbone splits in two at each level, east
 and west three times and then north and south, which puts 16 taps
-(``BUFx12f_ASAP7_75t_SL``) at the centres of regions of 41.4 by 41.4 um. Each
-tap is 165.6 + 82.8 + 41.4 + 20.7 + 20.7 = 331.2 um of wire from the mux. A
+(``BUFx12f_ASAP7_75t_SL``) at the centres of regions of 41.7 by 41.4 um. Each
+tap is 167.0 + 83.5 + 41.7 + 20.9 + 20.7 = 333.8 um of wire from the mux. A
 buffer whose point falls on an SRAM moves to the nearest row. The trunk and
 fishbone nets have double width and spacing, and clock nets that drive no
 register are routed on M6 and M7. A spine tapped along its length from the
@@ -1140,22 +1140,23 @@ Area and outline
 The outline is set from the synthesized area at the specification's starting
 utilization of 53%. The synthesized area counts the cells with plain
 flip-flops and the eight macros, because the scan flip-flops are swapped in
-only after floorplan (see Scan chains). The figures are those of the current
-RTL (``NUM_ENGINES`` = 8, synthesized with the register names kept, run
-``r24``).
+only after floorplan (see Scan chains). The outline was set from the RTL
+of commit c5bcbc8 (``NUM_ENGINES`` = 8, synthesized with the register names
+kept); the current RTL synthesizes to 14,665.1 um2, a starting utilization
+of 52.98% on the same core (run ``r27``).
 
 ==============================  ==========================================  ===================
 item                            arithmetic                                  value
 ==============================  ==========================================  ===================
-cells and macros                synthesized, plain flip-flops               14,625.6 um2
-cells                           14,625.6 - 5,358.2                          9,267.4 um2
-core at 53%                     14,625.6 / 0.53                             27,595.6 um2
-4:1 strip                       width 2 x sqrt(27,595.6), height a quarter  332.2 x 83.0 um
-core on the grid                307 rows of 0.27 um, 6,166 sites of         332.964 x 82.89 um,
-                                0.054 um                                    27,599.4 um2
-starting utilization            14,625.6 / 27,599.4                         52.993%
-die                             core and 2.16 um (8 rows) on each side      337.284 x 87.21 um,
-                                                                            29,414.5 um2
+cells and macros                synthesized, plain flip-flops               14,668.9 um2
+cells                           14,668.9 - 5,358.2                          9,310.7 um2
+core at 53%                     14,668.9 / 0.53                             27,677.2 um2
+4:1 strip                       width 2 x sqrt(27,677.2), height a quarter  332.7 x 83.2 um
+core on the grid                307 rows of 0.27 um, 6,184 sites of         333.936 x 82.89 um,
+                                0.054 um                                    27,680.0 um2
+starting utilization            14,668.9 / 27,680.0                         52.995%
+die                             core and 2.16 um (8 rows) on each side      338.256 x 87.21 um,
+                                                                            29,499.3 um2
 ==============================  ==========================================  ===================
 
 The core keeps the 307 rows of the first derivation and takes the narrowest
@@ -1163,8 +1164,10 @@ width on the site grid that stays at or below 53%. The die stays within the
 locked goal of 29,500 um2. Earlier RTL gave cores of 331.236 um (6,134 sites,
 14,540 um2), 331.83 um (6,145 sites, 14,575.7 um2), at RTL freeze 332.154 um
 (6,151 sites, 14,591.5 um2), with the power-up fix 332.316 um (6,154 sites,
-14,598.3 um2, run ``close``), and with the ring read fixes and name-keeping
-synthesis 332.802 um (6,163 sites, 14,619.5 um2, releases 1.0 and 1.1).
+14,598.3 um2, run ``close``), with the ring read fixes and name-keeping
+synthesis 332.802 um (6,163 sites, 14,619.5 um2, releases 1.0 and 1.1), and
+with release 1.2's first three fixes 332.964 um (6,166 sites, 14,625.6 um2,
+run ``r24``).
 Synthesis that keeps the names of merged and packed registers, which
 sign-off's ``rtl`` check needs, would have taken the frozen RTL to
 14,617.2 um2, 53.09% of the freeze core.

@@ -1,4 +1,4 @@
-# pdma common constraints, copied by make views from flow/constraints for run r26, variant eco3
+# pdma common constraints, copied by make views from flow/constraints for run r27, variant eco3
 # Queries and electrical settings shared by the pdma modes
 
 source /opt/signoff/sdc.tcl

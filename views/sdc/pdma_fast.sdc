@@ -1,4 +1,4 @@
-# pdma fast mode constraints, copied by make views from flow/constraints for run r26, variant eco3
+# pdma fast mode constraints, copied by make views from flow/constraints for run r27, variant eco3
 # pdma fast mode: host_clk runs from clk_g5
 source [file join [file dirname [info script]] pdma_common.tcl]
 

@@ -1,4 +1,4 @@
-# pdma shift mode constraints, copied by make views from flow/constraints for run r26, variant eco3
+# pdma shift mode constraints, copied by make views from flow/constraints for run r27, variant eco3
 # pdma shift mode: scan_clk on both trees
 source [file join [file dirname [info script]] pdma_common.tcl]
 
