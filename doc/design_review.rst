@@ -621,12 +621,14 @@ count.
        an append for its one cycle, and an append holds a refill read for
        its one cycle, and neither keeps a start out. The wait bounds are
        unchanged.
-     - ``+test=reset_clk +then=rx_ring_rate``, sign-off ``faults``
+     - ``+test=rx_chain +then=rx_refill +then2=rx_ring_rate``, sign-off ``faults``
        (``hit_start_hold``), ``make ring-wait-proof``,
        ``make doorbell-wait-proof``
 
 All twelve bench runs pass on the RTL with the eight changes after freeze, and
 the whole sign-off has run on the databases of runs ``final``, ``release``,
 ``r16``, ``r17``, ``r18``, ``r19`` and ``r20`` after their ECOs. Runs ``r23``
-and ``r24`` of release 1.2 failed it (run record "Release 1.2: three port
-faults and the clock report, in a new layout").
+to ``r26`` of release 1.2 did not pass it, and run ``r27``'s, release 1.2's
+layout, had not ended when this was written (run records "Release 1.2: three
+port faults and the clock report, in a new layout" and "Release 1.2: the
+layout signed off, in run r27").

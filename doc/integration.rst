@@ -7,12 +7,12 @@ south edge. It makes its own datapath clock from two PLL clocks and forwards
 it to both neighbors, which switch rate with it. What is seen at the ports and
 registers is fixed in the interface specification. A figure here that
 names no run comes from run ``r20`` after its ECO, release 1.0's database,
-whose netlist is that of run ``r19``. Run ``r25`` after its ECO in three
-passes is the layout of release 1.2, on a core three sites wider than
-release 1.0's, which has not passed sign-off; the committed views come from
-it. The ECO keeps long nets as routed, sizes cells for setup and slew,
-repairs hold in shift through the clock gates as sign-off times them, and
-on run ``r25`` routed the trunk and fishbone nets again in its first pass.
+whose netlist is that of run ``r19``. Run ``r27`` after its ECO in three
+passes is the layout of release 1.2, on a core 21 sites wider than release
+1.0's, whose sign-off has not ended; the committed views come from it. The ECO
+keeps long nets and the clock tree's wires as routed, sizes cells for setup
+and slew, and repairs hold in shift through the clock gates as sign-off
+times them.
 
 Clocks
 ------
@@ -341,17 +341,17 @@ and the drop of the chip's grid down to the M7 pins adds to it.
 Hand-off views
 --------------
 
-``make views RUN=r25 VARIANT=eco3`` builds the views of the final database into
+``make views RUN=r27 VARIANT=eco3`` builds the views of the final database into
 ``build/views``, and ``make views-update`` copies those that are committed
 into ``views/``: the abstract, the pin order, the constraints of each mode,
 a pair of timing models for each mode and corner, and the sums of the
 netlist, GDS and SPEF. The models and the GDS are described below. Their
 figures were first taken on release 1.0's database (run ``r20`` after its
 ECO) and agreed within 0.1 ps on release 1.1's. The committed views come
-from run ``r25``, whose layout has not passed sign-off; in its fast
-models the earliest clock-to-output lies up to 296.5 ps before the latest
-at SS and 210.8 ps at FF, and the late rise at ``host_clk_north`` comes
-374.0 ps after ``clk_g5`` at SS and 257.0 ps at FF.
+from run ``r27``, release 1.2's layout; in its fast
+models the earliest clock-to-output lies up to 275.4 ps before the latest
+at SS and 193.3 ps at FF, and the late rise at ``host_clk_north`` comes
+346.2 ps after ``clk_g5`` at SS and 231.5 ps at FF.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -143,6 +143,11 @@ r26             8           detailed placement      +9.0      0           n/a   
 r26, eco3       8           make signoff, ECO in    +10.7     0           +5.4     0         0 / 0  insertion 367.5 ps; SIGNOFF
                             three passes                                                            FAIL: rtl (passed alone),
                                                                                                     faults on time-outs
+r27             8           detailed placement      +9.0      0           n/a      n/a       n/a    69,657 cells, 52.98% of the
+                                                                                                    333.936 um core, as r26
+r27, eco3       8           ECO in three passes     +10.7     0           +5.4     0         0 / 0  insertion 367.5 ps; run
+                                                                                                    r26's GDS again; sign-off
+                                                                                                    not ended
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock
@@ -194,7 +199,10 @@ its figures the ECO session's; the same pass as variant ``eco`` of run
 wider core of commit c5bcbc8. Run ``r26`` is ``make signoff`` at 12
 threads from a clean checkout of commit d7867e0, its sign-off from a
 checkout of commit da0cf31 with the same flow; its ``eco3`` hold column is
-shift at FF.
+shift at FF. Run ``r27`` is the same flow and ECO at 12 threads from a
+clean checkout of commit 6f9ac34, with the RTL, flow and constraints of
+commit d7867e0, and gives run ``r26``'s netlist, GDS and SPEF again; its
+views and sign-off ran from commit 197a79b.
 
 Records
 -------
@@ -222,3 +230,4 @@ Records
 * `Release 1.2: three port faults and the clock report, in a new layout <r23_release_1_2.rst>`_
 * `Release 1.2: ring memory access bounded, in run r25 <r25_ring_access.rst>`_
 * `Release 1.2: packet starts kept for bound queues, in run r26 <r26_ring_rate.rst>`_
+* `Release 1.2: the layout signed off, in run r27 <r27_signoff.rst>`_

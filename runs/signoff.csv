@@ -1,7 +1,10 @@
 name,figure,value
 pdma,bench_host_clk_pulse_ps,470
-pdma,bench_host_clk_stop_ns,47.7
+pdma,bench_host_clk_stop_ns,47.6
 pdma,bench_host_restart_cycles,12
+pdma,bench_ring_hold_dropped_doorbell_cycles,17
+pdma,bench_ring_hold_received_doorbell_cycles,17
+pdma,bench_ring_rate_cycles_per_packet,2
 pdma,bench_rx_drops,0
 pdma,bench_rx_gbps,510.1
 pdma,bench_rx_latency_cycles,5
@@ -12,19 +15,19 @@ pdma,bench_rx_rotate_gbps,408.1
 pdma,bench_tx_gbps,525
 pdma,bench_tx_max_in_flight,64
 pdma,bench_tx_packets,624
-pdma,cell_area_um2,11726.3
-pdma,core_area_um2,27599.4
-pdma,die_area_um2,29414.5
+pdma,cell_area_um2,11778.7
+pdma,core_area_um2,27680
+pdma,die_area_um2,29499.3
 pdma,excepted_endpoints,388
 pdma,exceptions,56
-pdma,hold_slack_ns,0.002626
+pdma,hold_slack_ns,0.005416
 pdma,max_delays_ns,11.7647
 pdma,period_ns,0.941176
-pdma,power_mw,76.764
-pdma,setup_slack_ns,0.014374
-pdma,synth_cells,69146
-pdma,timed_endpoints,103982
-pdma,wire_length_um,641191
+pdma,power_mw,77.1062
+pdma,setup_slack_ns,0.010655
+pdma,synth_cells,69649
+pdma,timed_endpoints,104150
+pdma,wire_length_um,633902
 pdma_eco1,bench_host_clk_pulse_ps,470
 pdma_eco1,bench_host_clk_stop_ns,47.7
 pdma_eco1,bench_host_restart_cycles,12
