@@ -388,6 +388,19 @@ and outline).
 * The routing margin of the flow's setup repairs does not bound the loss:
   with 40 ps after global routing, routing and extraction took 65 ps from
   the worst path on run `r16` (39 ps on run `release` with 20 ps).
+* In a whole sign-off the command's `rtl` check runs beside the others and
+  took 72 minutes in run `r27`'s, against 5 minutes alone. Runs `r23` and
+  `r26` failed it in whole runs with the default time limits, each with the
+  ring memory 2 enables and the descriptor store address differing and
+  about 1,320 registers unmatched, and passed it alone. A time limit cutting
+  the register matching short is the likely cause, not shown, since those
+  runs' logs are gone; with `patience = 3` it passed in run `r27`'s whole
+  run.
+* The `faults` check builds eleven benches side by side at `-j 12`; in run
+  `r27` they took 67 minutes each and up to 47.9 GB of the machine's 48 GB,
+  and the run needed a swap file (4 GB of it used). With less memory or
+  more jobs the builds can pass even the tripled limit or be stopped by the
+  kernel.
 * The ECO's clock path sizing (`ECO_CLOCK_SIZING=1`) tried every rate gate,
   mux and trunk, fishbone and tap cell at larger sizes and kept none on run
   `final`.
