@@ -628,7 +628,6 @@ count.
 All twelve bench runs pass on the RTL with the eight changes after freeze, and
 the whole sign-off has run on the databases of runs ``final``, ``release``,
 ``r16``, ``r17``, ``r18``, ``r19`` and ``r20`` after their ECOs. Runs ``r23``
-to ``r26`` of release 1.2 did not pass it, and run ``r27``'s, release 1.2's
-layout, had not ended when this was written (run records "Release 1.2: three
-port faults and the clock report, in a new layout" and "Release 1.2: the
-layout signed off, in run r27").
+to ``r27`` of release 1.2 did not pass it; run ``r27``'s failed only on
+four of the ``faults`` check's faults (run records "Release 1.2: three
+port faults and the clock report, in a new layout" and "Release 1.2: the whole sign-off of run r27").

@@ -9,7 +9,7 @@ registers is fixed in the interface specification. A figure here that
 names no run comes from run ``r20`` after its ECO, release 1.0's database,
 whose netlist is that of run ``r19``. Run ``r27`` after its ECO in three
 passes is the layout of release 1.2, on a core 21 sites wider than release
-1.0's, whose sign-off has not ended; the committed views come from it. The ECO
+1.0's, which has not passed sign-off; the committed views come from it. The ECO
 keeps long nets and the clock tree's wires as routed, sizes cells for setup
 and slew, and repairs hold in shift through the clock gates as sign-off
 times them.

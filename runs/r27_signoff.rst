@@ -1,5 +1,5 @@
-Release 1.2: the layout signed off, in run r27
-==============================================
+Release 1.2: the whole sign-off of run r27
+==========================================
 
 Run ``r26`` (run record "Release 1.2: packet starts kept for bound queues,
 in run r26") carried all five fixes of release 1.2 but did not pass a whole
@@ -97,10 +97,58 @@ the release bars:
 
   signoff run signoff/pdma.toml -D run=r27 -D variant=eco3 -j 12 --release
 
-When this was written the run had passed 29 checks (``frozen``,
-``antenna`` and ``levels`` not applicable), ``rtl`` among them (7 of 7, 72
-minutes), and ``faults`` was still building: eleven of its fourteen bench
-builds ran side by side from 01:31 to about 02:40, each over the default
-limit of 60 minutes. They took up to 47.9 GB of the machine's 48 GB, and 4
-GB went to a 24 GB swap file that was added to the machine during the run.
+It ran 3 h 30 min and ended SIGNOFF FAIL: 30 checks passed, ``frozen``,
+``antenna`` and ``levels`` were not applicable, and ``faults`` failed::
 
+  FAIL  faults       9 of 13 items passed, 8195 s
+        error cx_no_spacing: patch exited with 1: 1 out of 1 hunk FAILED
+        error cx_no_spacing_unchecked: patch exited with 1: 1 out of 1 hunk FAILED
+        fail cx_no_queue_tags: no item of bench:run/test=random,seed=2,then=cx_no_queue_tags went from pass to fail
+        fail cx_burst_drop_no_takeover: no item of bench:run/test=random,seed=1,then=cx_burst_drop_no_takeover went from pass to fail
+  PASS  record       31 of 31 items passed, 0 s
+  SIGNOFF FAIL pdma (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+Among the checks that passed: ``rtl`` 7 of 7 (3 of 50,315 compare points
+on random cycles), ``equiv``, ``slack`` (setup +10.7 ps in the fast mode at
+SS, hold +5.4 ps in shift at FF at ``host_clk_south``), ``electrical``,
+``routing``, ``drc``, ``lvs``, ``ir``, ``power`` (77.1 mW), ``bench`` 18
+of 18, ``gatesim`` 24 of 24, ``coverage``, ``mutants`` (survivors 27 and
+97, the register port's acknowledge synchronizer clear and the transmit
+packet reader's check stage), ``crossings``, ``clocks``, ``sdc``,
+``rebuilt`` 19 of 19 and ``record`` 31 of 31.
+
+The faults check built eleven fault benches side by side from 01:31 to
+about 02:40, each over the default limit of 60 minutes, then the clean
+bench alone with one job (02:39 to 03:48, 69 minutes). The eleven took up to 47.9 GB of the
+machine's 48 GB, and 4 GB went to a 24 GB swap file that was added to the
+machine during the run. Nine faults failed their named bench runs, as
+they should.
+
+Two patches, ``cx_no_spacing`` and ``cx_no_spacing_unchecked``, take the
+``~start`` term out of the receive input's ``start_room``. The ring wait
+mend (commit 193ad68) added ``& ~start_hold`` to that line, and the
+patches were not rebased, so they did not apply. They are rebased now,
+each still taking only the ``~start`` term out. On a copy of the project
+with each rebased patch applied, ``signoff run signoff/pdma.toml --only
+bench -j 4`` failed 11 of 18 items, the fault's named run among them
+(``cx_no_spacing``: "packet starts in consecutive cycles on rx" in
+``tx_cases`` chained with ``cx_no_spacing``; ``cx_no_spacing_unchecked``:
+a wrong link header in ``reset_host``, before its own part runs), about
+31 minutes each.
+
+Two faults failed no run. ``cx_no_queue_tags`` gives ring read data to
+the engine that asked for it without comparing the queue it now holds, and
+``cx_burst_drop_no_takeover`` stops a favoured engine from taking the ring
+read request over a held read of another queue. The counterexample
+sequence of ``cx_no_queue_tags`` in the bench needs a refill read that
+waits at its ring memory, while misses of other queues take it, until its
+engine becomes the least recently used one and is given to another queue;
+since the ring wait mend a refill read waits 4 cycles at most. The
+sequence of ``cx_burst_drop_no_takeover`` places a post to take ring
+memory 0 in an exact cycle behind a burst, trying five delays, and the
+mend's start hold moved the cycles of packet starts. Both runs pass with
+the faults in. Whether another sequence reaches either feature on the
+mended RTL, or the features no longer act at the ports (as was shown for
+the ring read cancel, ``cx_no_cancel``), was not worked out. Both stand in
+``signoff/pending``, as do the two rebased patches until a whole run
+judges them.

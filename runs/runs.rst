@@ -146,8 +146,8 @@ r26, eco3       8           make signoff, ECO in    +10.7     0           +5.4  
 r27             8           detailed placement      +9.0      0           n/a      n/a       n/a    69,657 cells, 52.98% of the
                                                                                                     333.936 um core, as r26
 r27, eco3       8           ECO in three passes     +10.7     0           +5.4     0         0 / 0  insertion 367.5 ps; run
-                                                                                                    r26's GDS again; sign-off
-                                                                                                    not ended
+                                                                                                    r26's GDS again; SIGNOFF
+                                                                                                    FAIL: faults (4 of 13)
 ==============  ==========  ======================  ========  ==========  =======  ========  =====  ===========================
 
 Areas include the 5,358 um2 of the eight SRAM macros. Hold after the clock
@@ -230,4 +230,4 @@ Records
 * `Release 1.2: three port faults and the clock report, in a new layout <r23_release_1_2.rst>`_
 * `Release 1.2: ring memory access bounded, in run r25 <r25_ring_access.rst>`_
 * `Release 1.2: packet starts kept for bound queues, in run r26 <r26_ring_rate.rst>`_
-* `Release 1.2: the layout signed off, in run r27 <r27_signoff.rst>`_
+* `Release 1.2: the whole sign-off of run r27 <r27_signoff.rst>`_

@@ -24,8 +24,8 @@ checkout of commit 6f9ac34, whose RTL, flow and constraints are those of
 this commit, then the views, the project's own scripts and the sign-off from
 commit 197a79b: `--record` with the checks that give figures, then the whole
 run `signoff run signoff/pdma.toml -D run=r27 -D variant=eco3 -j 12
---release`, whose `faults` check had not ended when this was written (run
-record "Release 1.2: the layout signed off, in run r27").
+--release`, which ended SIGNOFF FAIL on `faults` alone (run record
+"Release 1.2: the whole sign-off of run r27").
 Run `r27` repeats run `r26`'s layout bit for bit (the same netlist, GDS and
 SPEF sums). The release 1.1 column is functional ECO 1 on release 1.0's
 layout (run `r20`, flow variant `eco1`, at commit 54c8390). The last column
@@ -66,19 +66,30 @@ names the check.
 
 ## Status
 
-**Release 1.2 is not signed off yet.** Its layout, run `r27` after the ECO
-in three passes with the clock tree's wires kept (variant `eco3`), is in the
+**Release 1.2 is not signed off.** Release 1.1, at commit 54c8390, is the
+last signed-off release. Release 1.2's layout, run `r27` after the ECO in
+three passes with the clock tree's wires kept (variant `eco3`), ran the
 whole sign-off with the release bars, `signoff run signoff/pdma.toml -D
 run=r27 -D variant=eco3 -j 12 --release`, after a run with `--record` had
-written its figures to `runs/signoff.csv`. When this was written 29 checks
-of that run had passed (3 not applicable) and `faults` was still building
-its benches, so no verdict stands. Its
+written its figures to `runs/signoff.csv`. It ended **SIGNOFF FAIL**: 30
+checks passed, `rtl` (7 of 7) and `record` (31 of 31) among them, three were
+not applicable, and `faults` failed 4 of its 13 faults. The patches of
+`cx_no_spacing` and `cx_no_spacing_unchecked` no longer applied to the RTL,
+since the ring wait mend changed the line they edit; they are rebased now,
+and on a patched copy `signoff run --only bench` failed each one's named
+run and ten others. `cx_burst_drop_no_takeover`
+and `cx_no_queue_tags` failed no bench run: the sequence of the second needs a
+refill read that waits many cycles at its ring memory, which the ring wait
+mend bounds to 4, and the first is exact to the cycle, which the mend's
+start hold moved; no sequence that reaches those features under the
+mended RTL has been written. All four stand in
+`signoff/pending`. Its
 sources carry five fixes of release 1.1's faults, each with a test that
 fails before it and a sign-off fault that takes it out again: the three
 port faults, the ring memory access that binding reads could hold without
 bound, and the packet start that a one-cycle ring wait took away
 (`rx_ring_rate`: 2.000 cycles a packet, 2.266 on the RTL before the mend).
-In the whole run `rtl` passed 7 of 7. Of the
+Of the
 listed misses, `host_clk` insertion is 367.5 / 364.1 ps and the shortest
 phase at the ports with SDF delays 445.6 ps at SS, as on run `r26`, whose
 layout run `r27` repeats. Scan shift (16 chains, 1,054 cycles) passes on
@@ -117,8 +128,11 @@ stage; the views rules of release 1.1 for the current release; the layout
 
 Open:
 
-* Release 1.2's whole sign-off with the release bars, which had not ended
-  (above).
+* Release 1.2's sign-off: bench sequences that catch
+  `cx_burst_drop_no_takeover` and `cx_no_queue_tags` on the mended RTL (or
+  an argument that those features no longer act at the ports, as for
+  `cx_no_cancel`), then a whole run with the release bars, which also judges
+  the two rebased patches.
 * `host_clk` insertion, 367.5 / 364.1 ps on run `r27` against 350 ps (374.0
   ps on run `r20`) after three attempts.
 * The shortest `host_clk` phase at the ports with SDF delays, 445.6 ps at
@@ -135,7 +149,7 @@ carry five fixes of faults of release 1.1 and functional ECO 1's fix of the
 stale ring read (run records "Release 1.2: three port faults and the clock
 report, in a new layout", "Release 1.2: ring memory access bounded, in run
 r25", "Release 1.2: packet starts kept for bound queues, in run r26" and
-"Release 1.2: the layout signed off, in run r27"). What changed from release
+"Release 1.2: the whole sign-off of run r27"). What changed from release
 1.1:
 
 * a `max_payload` write during a packet acts from the next packet, so every
@@ -317,7 +331,10 @@ and outline).
   faults are caught by the run that the counterexample is chained after,
   before the counterexample part runs, and `rx_stale_read` and the burst
   case are exact to the cycle, so a later change of pipeline timing can make
-  them pass without the fault.
+  them pass without the fault. Since the ring wait mend the burst case
+  (`cx_burst_drop_no_takeover`) and the queue tag case (`cx_no_queue_tags`)
+  pass with their faults in (run record "Release 1.2: the whole sign-off of
+  run r27").
 * Transmit reaches the goal only with a maximum read size of 256 B or more,
   since 128 tags of 128 B keep too little in flight.
 * The move to eight engines, the ring layout and the RTL changes after
@@ -420,7 +437,7 @@ the block by `tests/views/check_model.tcl` and timed in a small parent by
 commit, and `views/checksums.txt` gives their SHA-256; the GDS view has the
 flow's dates cleared, so its sum repeats on a rebuild of the same layout.
 Sign-off's `rebuilt` check compares the committed views with those it finds
-built. The committed views are those of run `r27`, release 1.2's layout, which has not ended its sign-off;
+built. The committed views are those of run `r27`, release 1.2's layout, which has not passed sign-off;
 release 1.1's are in `views/eco1/` at commit 54c8390. The models carry no OCV. The constraints source the sign-off
 command's own `sdc.tcl`, which a parent needs too. Integration is described
 in the integration notes (doc/integration.rst).
