@@ -123,8 +123,9 @@ passes now and a sign-off fault that takes the fix out again, and the ring
 and doorbell wait bounds proven by k-induction; `make report-clock` and
 `make report-duty` failing on a missed target; the documents' figures and
 rules that the interface review found false or missing; the ECO's spacing
-stage; the views rules of release 1.1 for the current release; the layout
-(run `r27`).
+stage; the views rules of release 1.1 for the current release; release
+1.2's layout (run `r27`), which passes every check of the whole sign-off
+but `faults`.
 
 Open:
 
