@@ -93,7 +93,7 @@ Of the
 listed misses, `host_clk` insertion is 367.5 / 364.1 ps and the shortest
 phase at the ports with SDF delays 445.6 ps at SS, as on run `r26`, whose
 layout run `r27` repeats. Scan shift (16 chains, 1,054 cycles) passes on
-it. `make analyses` was not run on it.
+it.
 
 **Release 1.1**, functional ECO 1 on release 1.0's layout, is the last
 signed-off release, at commit 54c8390. Its database (flow variant `eco1` of run `r20`,
@@ -140,8 +140,11 @@ Open:
   SS and 459.0 ps at FF on run `r27` against 470 ps, from duty-cycle
   distortion along the tree. A trunk that carries the clock inverted
   reached 464.1 ps on run `r21` and failed sign-off.
-* `make analyses` on run `r27` (its tables under `runs/` are release
-  1.0's).
+* The analysis tables under `runs/` are those of run `r20`, release 1.0's
+  layout, which the integration notes quote. `make analyses` ran on run
+  `r27` (power 77.11 mW, SRAMs 50.71 mW; pins north 1,563, south 1,086, west
+  115), but its tables are not committed until the notes' figures are
+  taken from them.
 
 ## Release 1.2
 
